@@ -1,0 +1,225 @@
+greywacke-cae specification
+===========================
+
+greywacke-cae is a triangular-shaped-cloud (TSC) charge assignment engine for a particle-mesh accelerator. It takes a sorted particle stream, deposits each particle's 3 x 3 x 3 footprint on the finest of two mesh levels that contains it, and sends finished charge tiles and halo sums to the Poisson solver's mesh buffer. The chip carries eight engines. We close the engine on ASAP7 at the long-life grade, with a 1.05 GHz core clock at SS, 0.63 V, 100 C.
+
+The ports, the record formats and the register map are in *Interface of greywacke-cae*. This note gives the rules that decide every output value, the structure that implements them, and the budgets behind the floorplan, the clocks and the power grid.
+
+Structure
+---------
+
+The engine is a top level, ``greywacke``, and four hardened copies of one partition, ``deposit`` (``u_deposit0`` north-west, ``u_deposit1`` north-east, ``u_deposit2`` south-west, ``u_deposit3`` south-east).
+
+- The top holds the ingress skid buffer, the level router, the AXI4-Lite register block, the drain merge, the ghost unit with four ghost banks and the drain formatter.
+- Each partition holds the weight unit, ``COLUMNS`` multiplier columns, the rotation, nine grid banks with their accumulators, and the drain.
+
+All four partitions accumulate the same open tile. The router deals the open tile's particles to them round robin, skipping a partition that has no credit, and the partitions' copies of the tile are summed on the way out. Every sum is 32-bit addition modulo 2^32, so the result does not depend on which partition took a particle or in what order.
+
+``COLUMNS`` is 9. A particle then takes three cycles in its partition, one z-plane a cycle, and the four partitions together take one particle a cycle. The plan allows 3, 7, 8 and 9. The RTL accepts only 9 and stops at elaboration otherwise: at 7 and 8 one cycle's products span two z-planes and meet in one bank, which this design does not arbitrate.
+
+Particles and levels
+--------------------
+
+Positions are unsigned Q20.12 in coarse-cell units. For each axis a,
+
+- the coarse cell is i_a = floor(p_a) - ``ORIGIN_a`` and the coarse fraction is bits 11:2 of p_a,
+- the particle lies on the mesh when 0 <= i_a <= 510 on every axis, and is dropped otherwise.
+
+Patch *p* contains the particle when ``BOX_LO(p)_a`` <= i_a < ``BOX_HI(p)_a`` on every axis and its ``ENABLE`` bit is set. The lowest such *p* wins. Software must not let boxes overlap.
+
+- A particle in no patch is on level 0 (coarse), patch 0, at cell c = i, with fraction F = bits 11:2 of p.
+- A particle in patch *p* is on level 1 (fine), patch *p*, at cell c_a = 2 (i_a - ``FINE_OFFSET_a``) + bit 11 of p_a, with fraction F = bits 10:1 of p_a. It is dropped unless 0 <= c_a <= 510 on every axis.
+
+Level-local cells are therefore 0 to 510 on both levels, and a footprint reaches cells -1 to 511. The fine level's cell 0 lies at the low corner of coarse level-local cell ``FINE_OFFSET``. Software keeps every box inside the fine range, that is ``FINE_OFFSET_a`` <= ``BOX_LO_a`` and ``BOX_HI_a`` - ``FINE_OFFSET_a`` <= 255.
+
+A frame-end marker (tag bit 7) deposits nothing. It closes the open tile and ends the frame.
+
+Weights and deposits
+--------------------
+
+All values below are integers. ``>>`` is a shift that rounds toward minus infinity, for signed values too.
+
+For each axis, from the 10-bit fraction F,
+
+- w(+1) = (F^2 + 16) >> 5
+- w(-1) = ((1024 - F)^2 + 16) >> 5
+- w(0) = 65536 - w(+1) - w(-1)
+
+Each weight is an unsigned fraction of 2^16, and the three weights of an axis sum to exactly 2^16. They are the quadratic TSC weights 0.5 (1 - f)^2, 0.75 - (f - 0.5)^2 and 0.5 f^2 for the cell that holds the particle and its two neighbours.
+
+With charge q (signed 24-bit) and i, j, k in {-1, 0, +1},
+
+- wxy(i, j) = (wx(i) wy(j) + 2^15) >> 16, at most 36,864, unsigned 16-bit
+- wzq(k) = (wz(k) q + 2^15) >> 16, signed 24-bit
+- d(i, j, k) = (wxy(i, j) wzq(k) + 2^15) >> 16, signed 24-bit, for every (i, j, k) other than (0, 0, 0)
+- d(0, 0, 0) = q minus the sum of the other 26
+
+The particle adds d(i, j, k) to cell (c_x + i, c_y + j, c_z + k) of its level and patch. The 27 deposits sum exactly to q. Cells are signed 32-bit and every addition wraps modulo 2^32. Software scales charges so that each cell's final sum lies within 32 bits. Intermediate overflow then does no harm, because addition modulo 2^32 is exact.
+
+Conservation and the levels
+---------------------------
+
+The result of a frame is, for each level, patch and cell, the sum of all values that the frame's records carry for that cell. It is defined by three contributions. Every one is a sum of integers, so it is exact and linear, and a tile drained in several parts gives the same result as one drain.
+
+Deposit
+    Each particle's 27 deposits on its own level and patch.
+
+Restriction
+    Every deposit on the fine level, into any cell of patch *p*, interior or not, is also added to the coarse parent cell of level 0, patch 0. The parent of fine cell c is (c_a >> 1) + ``FINE_OFFSET_a`` on each axis.
+
+Mirror
+    The ghost shell of patch *p* is the set of fine cells c with 2 (``BOX_LO_a`` - ``FINE_OFFSET_a``) - 1 <= c_a <= 2 (``BOX_HI_a`` - ``FINE_OFFSET_a``) on every axis and outside the box's fine range, [2 (``BOX_LO_a`` - ``FINE_OFFSET_a``), 2 (``BOX_HI_a`` - ``FINE_OFFSET_a``)), on at least one axis. Every deposit of a coarse particle is also added, unchanged, to each shell cell of each enabled patch whose parent is the deposit's cell. A coarse cell on a face of the expanded box has four such children, on an edge two and at a corner one.
+
+So the coarse level holds the whole frame's charge: its sum over all cells equals the sum of all particle charges. The fine level of patch *p* holds the charge of its own particles, and its shell also holds a copy of the coarse charge around the patch as the solver's boundary values. The copy is a mirror, not a share, because no integer share of a coarse cell among its children is both exact and linear. Mirrors are made only from coarse particles' deposits, never from restricted charge, so nothing is counted twice.
+
+The boxes, origins and offsets that decide a frame's levels, restriction and mirrors are those in force when the frame's first particle is accepted. They stay in force until the frame's end record has been sent.
+
+Tiles
+-----
+
+A tile is 10 x 10 x 14 interior cells of one level and patch. The tile of cell c is (floor(c_x / 10), floor(c_y / 10), floor(c_z / 14)), and its first interior cell is 10 t_x, 10 t_y, 14 t_z. The tile key is the level, the patch and the three tile indices. The router splits each coordinate with a reciprocal multiply: floor(c / 10) is (205 c) >> 11 and floor(c / 14) is (293 c) >> 12, both exact for 0 <= c <= 510.
+
+A tile is held with a halo of one cell on every side, 12 x 12 x 16 cells, at tile-local positions lx = c_x - 10 t_x + 1 and so on. A particle whose cell lies in the tile deposits only inside that block.
+
+Grid banks
+~~~~~~~~~~
+
+Each partition has nine banks, one for each (lx mod 3, ly mod 3), numbered b = (lx mod 3) + 3 (ly mod 3). A 64-bit word holds the cells at an even lz (bits 31:0) and the next odd lz (bits 63:32). The word address is a = 16 floor(lz / 2) + 4 floor(ly / 3) + floor(lx / 3), so a bank covers 4 x 4 x 8 words, all 128 of its words. The nine cells of one z-plane of a footprint always fall in nine different banks.
+
+Drain order
+~~~~~~~~~~~
+
+The drain reads the words in the order w = 9a + b, four words a beat, so beat *n* holds words 4n to 4n + 3 and lane *s* the half (s mod 2) of word 4n + floor(s/2). One tile is 1152 words and 288 beats. This order is z-major: a beat never holds a word of a later z-pair before every word of the earlier ones.
+
+The drain is overlapped with the next tile. A drained word is written to zero in the cycle after its read, and then belongs to the next tile. A deposit of the next tile waits only while one of its words is at or beyond the drain pointer. The sorted stream fills the next tile in z order, so its first particles need the first two z-pairs, 288 words or 72 beats, before they go ahead.
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+- Weights: w(-1), w(0) and w(+1) of the three axes, then wxy for the nine (i, j) and wzq for the three k.
+- Columns: column (i, j) forms d(i, j, k) for one plane k a cycle, in the order k = -1, +1, 0.
+- Remainder: the centre of plane 0 is formed from the sum of the other 26 products.
+- Rotation: products go to bank ((c_x + i + 1 - 10 t_x) mod 3, ...) in two 3:1 stages, one on x and one on y.
+- Accumulate: each bank reads the word, adds the product to its half, and writes it back. Read data, the forward mux, the 32-bit add and the write select close in one cycle. The forward mux takes the word written in the same cycle as the read (the macro's read of a word being written returns the old value), so back-to-back deposits to one word never stall.
+- Drain: reads four words in a cycle that deposits leave free, adds the beat from ``drain_in`` and sends the sum on ``drain_out``.
+
+Ghost unit and formatter
+------------------------
+
+The drain merge adds the chain of ``u_deposit1`` (north) and of ``u_deposit3`` (south) beat by beat, so one summed beat stream of each closed tile reaches the east band.
+
+The formatter sends each tile's beats as a tile record, with every halo cell set to zero. The ghost unit is the only path for the rest. From each summed beat it takes
+
+- every non-zero halo cell, for the tile's own level and patch,
+- on the fine level, every non-zero cell, halo or interior, for its coarse parent (restriction),
+- on the coarse level, every non-zero cell, halo or interior, for each shell cell of each enabled patch that it is the parent of (mirror).
+
+It sums these values by cell in the four ghost banks, a direct-mapped store of cell address and value, with read-modify-write forwarding across patches and levels. A value leaves in a scatter record when its entry is needed for another cell, and all entries are flushed at the frame's end. Every value therefore leaves exactly once. The frame-end record follows the flush.
+
+At a frame end the router holds the next frame's particles until the frame-end record has been sent. A commit made during the frame is loaded at that point, so the ghost unit never sees boxes of another frame.
+
+Sort order
+----------
+
+The stream is best sorted by level, patch, tile (t_z, t_y, t_x) and then cell (z, y, x). Each change of tile key closes the open tile, so any other order gives the same result, only more slowly. A particle that is dropped changes nothing.
+
+Latency and throughput
+----------------------
+
+From a transfer on the ``in_`` port to the first bank write of that particle, with no contention, the pipeline takes the following core cycles. The limit is 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - skid buffer
+     - 1
+   * - box compare and patch select
+     - 2
+   * - level-local conversion and tile split
+     - 3
+   * - router output and partition input registers
+     - 2
+   * - weights and weight products
+     - 2
+   * - column multiply
+     - 2
+   * - remainder
+     - 1
+   * - rotation and bank read
+     - 2
+   * - add and write
+     - 1
+   * - total
+     - 16
+
+The rated throughput is min(1, 4 ``COLUMNS`` / 27) particles a cycle, 1.0 at 9. A tile change costs the drain of the first 72 beats before the next tile's deposits start, about 80 cycles when the ghost unit keeps up with the drain. At 8 particles per interior cell (11,200 particles a tile) that is 0.7%, so the sustained rate is about 0.993. At one particle per cell it is about 0.95.
+
+Clocks and resets
+-----------------
+
+``clk`` is 952 ps in ``func`` and 5 ns in ``shift``. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. The constraints declare it as a clock generated from ``clk``, so the two domains are timed together and no crossing needs a synchronizer.
+
+- Only the AXI4-Lite register block runs on ``axi_clk``. Configuration reaches the core as levels that are stable for many cycles.
+- Events cross as toggles with an edge detector on the receiving side: the commit from the AXI block to the core, and the frame end from the core to the AXI block. A one-cycle core pulse can fall between two ``axi_clk`` edges and a one-cycle ``axi_clk`` pulse spans two core edges, so neither can cross as a pulse.
+- A reset of one domain alone creates no event. The sending toggle of each crossing is cleared only when both resets are asserted, and while a domain is in reset its detectors copy the toggle that they watch.
+- The committed configuration is copied from the shadows when ``COMMIT`` is written, in the AXI domain, and is cleared only when both resets are asserted. A core reset alone loads it again at release. An AXI reset alone leaves it and the core's copy unchanged.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. Every ready and valid port is gated directly by its domain's synchronized reset, so no port accepts or offers a transfer from the moment a reset is asserted. Other registers use synchronous reset or none, so that every flip-flop maps to a plain D flip-flop with a scan twin. A clock gate is held open while its domain is in reset, so registers behind it see the reset. The partitions get a registered copy of the synchronized core reset.
+
+The minimum reset lengths (*Interface of greywacke-cae*, Resets) cover the synchronizer's release, the registered copy to the partitions, the longest chain of synchronous resets and, for the AXI domain, two ``axi_clk`` edges for the clear of the committed configuration, which needs both resets seen together in that domain. ``rst_n`` needs 3 cycles for these and is given 8; ``axi_rst_n`` needs 3 ``axi_clk`` cycles and is given 4.
+
+In ``shift`` the tester drives ``clk`` and ``axi_clk`` at 200 MHz with ``test_mode`` and ``scan_en`` high. Clock gates are opened by ``scan_en``, and the reset synchronizers are bypassed by ``test_mode``.
+
+Floorplan
+---------
+
+The first synthesis sets the sizes below, and each partition is drawn at 54% starting utilization of its core.
+
+- The four partitions sit in a 2 x 2 grid. The north row is placed R0 and the south row MX, so the two rows mirror about the horizontal channel.
+- Channels between partitions are 10 um wide, within the limit of 12 um.
+- The west band (18 um) holds the skid buffer and the router, with the AXI4-Lite block at its north end under the AXI pins.
+- The east band (20 um) holds the drain merge, the ghost unit with its four banks in one column, and the formatter beside the output pins.
+- Nothing of the top is placed over a partition. ``u_deposit0`` and ``u_deposit2`` take particles straight from the west band. The particle buses of ``u_deposit1`` and ``u_deposit3`` run east along the horizontal channel. Each drain hop crosses only the vertical channel, and two drain streams reach the east band.
+
+Inside a partition the data flows west to east: particle pins and the weight unit on the west side, the columns in the middle, then the rotation, and the nine banks with their accumulators in the east half. Bank pins face the accumulators, and each pin channel leaves room for about five hold buffers per input. Banks sit flush with the core edge or with at least 14 um of rows beside them, so every row gets taps. ``drain_in`` pins are on the west edge and ``drain_out`` pins on the east edge at matching heights. The clock pin is at the middle of the edge that faces the horizontal channel.
+
+Clock and power
+---------------
+
+At the top, ``clk`` enters at the middle of the south edge. Its trunk runs up the vertical channel on M7 to the die centre and along the horizontal channel on M6 to the four partition clock pins and the two bands. Inside a partition the trunk runs on M5 and M6. Every clock net upstream of the leaf buffers stays on those layers, apart from pin access, with double width and spacing. ``axi_clk`` enters on the north edge beside the AXI pins, and its insertion delay is matched to that of ``clk`` at the AXI block.
+
+M8 and M9 carry the top's power mesh and no signals. M7 straps bridge it to the partitions' M6 supply pins and to the bands. Each partition has M1 and M2 rails with M5 and M6 straps, and M5 straps cross its banks' M4 supply rails. The engine is fed from microbumps over M9, a bump every 40 um in both directions for each rail, the VSS array offset by half a pitch, each a 15 um pad. Sign-off names source points spread across each pad on the M9 straps under it.
+
+The expected power density is about 2 W/mm2: 40 macros at the specification's estimate of 1.8 mW, plus the logic. The static drop limit of 2.5% per rail is shared out as 0.5% inside a partition and 2.0% at the top, because the drops of the two levels add. The register file's own Liberty power figures are placeholders, so power and drop are computed on a run-time copy of the view without its power groups, and each macro counts exactly 1.8 mW. Every figure that rests on that model is an estimate.
+
+Timing grade
+------------
+
+The long-life grade is applied by our constraints at every corner and in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell derate, data and clock
+     - late 1.113 (5% OCV times 6% end of life), early 0.95
+   * - net derate
+     - late 1.05, early 0.95
+   * - register file macros (typical view only)
+     - late 1.224 (adds the typical view's 10%), early 0.855
+   * - uncertainty
+     - setup 30 ps, hold 8 ps
+   * - max transition
+     - 90 ps on data nets, 50 ps on clock nets
+   * - max fanout
+     - 24
+
+An early derate of 0.95 with a late one of 1.113 bounds both the fresh and the aged case, for setup and for hold, so the SS and FF runs check hold fresh and aged at once. LVT is the main library, and SLVT is held to 35% of cells.
+
+Test
+----
+
+Full scan, with chains kept inside each level: four in each partition, stitched by placement, and at the top three for the ``clk`` domain and one for ``axi_clk``. No chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
