@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written, by working concrete cases through it: area and pin counts, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second round took four more cases. Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are named as the testbench names them (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Each tile change stopped all four partitions for a whole drain of 288 beats. At one particle per interior cell (1,400 a tile) the sustained rate was 1400/1689 = 0.83, while a figure measured inside open tiles read 1.0.
+     - Drain overlapped with the next tile behind a drain pointer; drained words are written to zero and belong to the next tile; the stream is sorted so the next tile needs only the first two z-pairs. The rate is measured over the whole workload, tile changes included.
+     - ``workload`` (8 particles a cell, several tiles of both levels) and ``sparse`` (one a cell)
+   * - R2
+     - high
+     - Halo charge had two owners: the partitions drained the halo and the receiver added it, and the ghost unit summed it as well. A particle at x = 39.7 with q = 1000 gave cell 40 twice its share.
+     - Tile records carry zero in every halo cell; the ghost unit is the only path for halo values and sends each exactly once.
+     - ``boundaries`` (footprints across tile faces, edges and corners)
+   * - R3
+     - medium
+     - Sharing a coarse cell among its fine children by floor and remainder is not linear: deposits of 1 and 2 drained together and drained apart gave different fine values.
+     - Restriction adds each fine value to its parent; the mirror copies a coarse value unchanged into each shell child. Both are sums, so partial drains give the same result.
+     - ``interleave`` (fine and coarse particles interleaved so one coarse tile drains several times)
+   * - R4
+     - low
+     - ``COLUMNS`` of 4, 5 or 6 falls short of min(1, 4N/27), because a particle takes ceil(27/N) cycles.
+     - Legal values are 3, 7, 8 and 9. This design builds 9 only and fails elaboration otherwise, because at 7 and 8 one cycle's products meet in one bank.
+     - elaboration; ``workload`` figure against the rated figure (goal ``throughput_ratio``)
+   * - R5
+     - medium
+     - Registers behind a clock gate whose enable resets to 0 never saw their synchronous reset, so a stale stage valid wrote a random product once the gate opened.
+     - The clock gate wrapper is held open while its domain is in reset.
+     - gate-level runs of the bench from random starts (sign-off ``gatesim``); four-state check after reset
+   * - R6
+     - medium
+     - With asynchronous assertion into synchronous resets, ``in_ready`` stayed high for one edge after ``rst_n`` fell and a particle was lost; AXI ready and valid outputs did the same; a reset inside a record left the receiver waiting for ``out_last``.
+     - Every ready and valid port is gated directly by its synchronized reset; records are framed by ``out_first``; a core reset aborts the frame and resets the mesh buffer with it.
+     - ``reset_core``, ``reset_axi``, ``reset_both`` (reset asserted in each cycle of a transfer on each port)
+   * - R7
+     - medium
+     - ``clk`` and ``axi_clk`` are synchronous, but a one-cycle core event can fall between two ``axi_clk`` edges, and a one-cycle AXI strobe spans two core edges and acts twice. Static timing passes both.
+     - Events cross as toggles with an edge detector on the receiving side; configuration crosses as levels.
+     - ``axi`` (commits and frame ends counted, in both core phases)
+   * - R8
+     - medium
+     - Copying the configuration at a frame boundary was not atomic: a box moved by two 32-bit writes could be copied half-written, giving an empty box.
+     - Shadow registers with a commit; the core loads only a committed set, at core reset release and at the first frame boundary after a commit.
+     - ``axi`` (commit while a frame is in flight)
+   * - R9
+     - high
+     - The top's drop share of 1.75% could not be met with bumps at 40 um and the rails alternating; scaled from a reference grid the drop was about 3.9% with point sources.
+     - A bump every 40 um for each rail, sources spread over each 15 um pad, an M8 and M9 mesh, and the split changed to 0.5% in the partition and 2.0% at the top.
+     - sign-off ``ir`` at both levels (not yet run; first full pass)
+   * - R10
+     - high
+     - The register file's Liberty charges 1.345 pJ on every edge of both clocks, about 5.7 mW free-running, on top of the specification's 1.8 mW, so the drop runs would see about 3.5 W/mm2.
+     - Power and drop use a run-time copy of the view without its power groups, made by a committed script, so each macro counts exactly 1.8 mW.
+     - sign-off ``power`` report of each macro (not yet run; first full pass)
+   * - R11
+     - medium
+     - A 12 um west band held about 3,350 flip-flops plus comparators, about 73% utilization before routing growth.
+     - West band widened to 18 um; partitions and die sized to match.
+     - utilization of each region at placement
+   * - R12
+     - low
+     - A register file derate of 1.166 left out the 5% OCV; with it the clock-to-output is 267 ps, not 254 ps.
+     - Late 1.224 and early 0.855 on the macro's library cell.
+     - sign-off ``sdc`` and ``slack``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - A frame ends with a coarse tile beside patch 0 while a commit that moves patch 0 is pending. The router loads the new boxes at the boundary, but the last tile still has to drain and the ghost unit still has to mirror its charge, so the old frame's boundary charge lands at the new patch position. A test that lets the engine go idle before the commit passes.
+     - At a frame end the router holds the next frame's particles until the frame-end record has been sent, and loads a pending commit only then. The ghost unit therefore works only with the boxes of its own frame.
+     - ``axi`` (commit that moves a patch, pending across a frame end with a coarse tile next to the patch)
+   * - S2
+     - high
+     - Software commits configuration A, then starts writing configuration B before the frame boundary. The router copied the live shadows and saw A with one bound of B. An AXI reset between commit and boundary, or a core reset during uncommitted writes, also loaded a half-written set.
+     - ``COMMIT`` copies the shadows into a committed set at once. The core loads only from that set, also after a core reset, and an AXI reset alone leaves it unchanged.
+     - ``axi`` (shadow writes after a commit); ``reset_axi`` and ``reset_core`` (configuration kept)
+   * - S3
+     - medium
+     - After one commit the commit toggle is 1. An AXI reset alone cleared it to 0, the core's detector saw a change and recorded a false commit of reset values. A core reset alone did the opposite. After an even number of commits neither showed.
+     - The sending toggles are cleared only when both resets are asserted, and a detector copies its toggle while its own domain is in reset.
+     - ``reset_core`` and ``reset_axi``, each after an odd and an even number of commits and frames
+   * - S4
+     - medium
+     - A coarse particle at x = 0.0 puts half its charge in cell -1. Positions are unsigned and no register gave the mesh size, so a 20-bit address wrapped to 1,048,575, which the mesh buffer does not have.
+     - Level-local cells are 0 to 510 for particles, so footprints reach -1 to 511, and record addresses are signed 10-bit. The mesh buffer stores or folds the outer cells. Particles outside are dropped and counted.
+     - ``boundaries`` (particles at both ends of each axis, and outside)
+
+Checked and found sound: the latency budget (16 of 18 cycles), the bank map (any 3 x 3 plane of a footprint hits nine banks), the centre-cell remainder, order-free wrap-around sums, the accumulate loop at SS (about 780 of 952 ps), the port budgets, pin counts on the partition and top edges, the particle buses in a 10 um channel, the clock trunk layers against the layer directions, and the derates bounding fresh and aged hold.
