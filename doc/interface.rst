@@ -127,7 +127,7 @@ Data beat *n* of a tile record (n = 0 to 287) holds, in lane *s*, the cell at ti
 
 The tile-local position (0, 0, 0) is the cell one step below the first interior cell on every axis, so the level-local address is the header's address plus (lx - 1, ly - 1, lz - 1). Positions with lx or ly equal to 0 or 11, or lz equal to 0 or 15, are halo cells and always hold zero in a tile record. Their charge reaches the output only through scatter records.
 
-The receiver adds every data lane into its store at the cell that the record gives, with 32-bit wrap-around. The engine's result is the sum that the store holds after the frame-end record, for each level, patch and cell. The order of records, the number of scatter records and the grouping of values into them are free. A scatter record may hold a value of zero, and may name one cell in more than one lane.
+The receiver adds every data lane into its store at the cell that the record gives, with 32-bit wrap-around. The engine's result is the sum that the store holds after the frame-end record, for each level, patch and cell. The order of records, the number of scatter records and the grouping of values into them are free. A tile may also arrive as more than one tile record, each of 288 beats, whose beats add up to the tile. A scatter record may hold a value of zero, and may name one cell in more than one lane.
 
 Every record of a frame precedes that frame's end record, and no record of the next frame comes before it.
 

@@ -96,8 +96,8 @@ The drain is overlapped with the next tile. A drained word is written to zero in
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
 
-- Weights: w(-1), w(0) and w(+1) of the three axes, then wxy for the nine (i, j) and wzq for the three k.
-- Columns: column (i, j) forms d(i, j, k) for one plane k a cycle, in the order k = -1, +1, 0.
+- Weights: w(-1), w(0) and w(+1) of the three axes from one squarer each, then wxy for the nine (i, j) and wzq for the three k, with each multiply split over two stages.
+- Columns: column (i, j) forms d(i, j, k) for one plane k a cycle, in the order k = -1, +1, 0, over two stages. The second stage also makes the rotation on x.
 - Remainder: the centre of plane 0 is formed from the sum of the other 26 products.
 - Rotation: products go to bank ((c_x + i + 1 - 10 t_x) mod 3, ...) in two 3:1 stages, one on x and one on y.
 - Accumulate: each bank reads the word, adds the product to its half, and writes it back. Read data, the forward mux, the 32-bit add and the write select close in one cycle. The forward mux takes the word written in the same cycle as the read (the macro's read of a word being written returns the old value), so back-to-back deposits to one word never stall.
@@ -114,7 +114,9 @@ The formatter sends each tile's beats as a tile record, with every halo cell set
 - on the fine level, every non-zero cell, halo or interior, for its coarse parent (restriction),
 - on the coarse level, every non-zero cell, halo or interior, for each shell cell of each enabled patch that it is the parent of (mirror).
 
-It sums these values by cell in the four ghost banks, a direct-mapped store of cell address and value, with read-modify-write forwarding across patches and levels. A value leaves in a scatter record when its entry is needed for another cell, and all entries are flushed at the frame's end. Every value therefore leaves exactly once. The frame-end record follows the flush.
+It sums these values by cell in the four ghost banks while the tile's record is open. An entry holds a tag local to the tile (the halo position, the parent's offset, or the patch and shell child) and a 32-bit value, and a value of zero marks an empty entry. The store is swept into scatter records after every tile record, so it is empty whenever a record opens, and every value leaves exactly once. Records never interleave, so while a tile record is open no scatter record can leave. When a bank cannot take an update because its eviction queue is full, the formatter pads the open tile record with zero beats to its end, sends the waiting scatter records, and opens the same tile again in a new tile record that starts with zero beats up to the waiting beat. A tile can therefore arrive as more than one tile record. The receiver adds every beat, so the result is the same.
+
+A dense tile sends up to 904 halo values (1,345 on the fine level with the parents, and more next to a patch), so the ghost unit takes four updates a cycle, one for each bank, and slows the drain while a beat holds more than four. Within a record the tag of a parent assumes even tile origins, which the tile sizes of 10 and 14 give.
 
 At a frame end the router holds the next frame's particles until the frame-end record has been sent. A commit made during the frame is loaded at that point, so the ghost unit never sees boxes of another frame.
 
@@ -141,14 +143,16 @@ From a transfer on the ``in_`` port to the first bank write of that particle, wi
      - 3
    * - router output and partition input registers
      - 2
-   * - weights and weight products
+   * - weights
+     - 1
+   * - weight products and rounding
      - 2
-   * - column multiply
+   * - column multiply, with the rotation on x
      - 2
    * - remainder
      - 1
-   * - rotation and bank read
-     - 2
+   * - rotation on y and bank read
+     - 1
    * - add and write
      - 1
    * - total
