@@ -112,7 +112,7 @@ Every record starts with a header beat (``out_first`` high) and ends with a beat
      - content
    * - 0
      - tile
-     - header lanes 1, 2 and 3: the signed level-local cell address (x, y, z) of the tile's first interior cell. Then 288 data beats holding the tile's 12 x 12 x 16 cells in drain order (below). ``out_last`` is on the 288th data beat.
+     - header lanes 1, 2 and 3: the signed level-local cell address (x, y, z) of the tile's first interior cell; lane 4: the index f of the record's first data beat (0 to 287). Then data beats f, f + 1 and so on of the tile's 12 x 12 x 16 cells in drain order (below). ``out_last`` is on beat 287, or on an earlier beat where the record is cut short.
    * - 1
      - scatter
      - header lanes 1 to 7: a cell address each, with bit 31 set when the lane is used, x in bits 29:20, y in 19:10 and z in 9:0, each signed 10-bit. One data beat follows (``out_last``), whose lane *i* holds the value for header lane *i*. Unused lanes and lane 0 are zero.
@@ -120,14 +120,14 @@ Every record starts with a header beat (``out_first`` high) and ends with a beat
      - frame end
      - header only, with ``out_first`` and ``out_last`` both high. Lane 1 holds the number of frames completed since the core reset, this one included.
 
-Data beat *n* of a tile record (n = 0 to 287) holds, in lane *s*, the cell at tile-local position (lx, ly, lz) where
+Beat *n* of a tile (n = 0 to 287) holds, in lane *s*, the cell at tile-local position (lx, ly, lz) where
 
 - w = 4n + floor(s/2), b = w mod 9, a = floor(w/9),
 - lx = 3 (a mod 4) + (b mod 3), ly = 3 (floor(a/4) mod 4) + floor(b/3), lz = 2 floor(a/16) + (s mod 2).
 
 The tile-local position (0, 0, 0) is the cell one step below the first interior cell on every axis, so the level-local address is the header's address plus (lx - 1, ly - 1, lz - 1). Positions with lx or ly equal to 0 or 11, or lz equal to 0 or 15, are halo cells and always hold zero in a tile record. Their charge reaches the output only through scatter records.
 
-The receiver adds every data lane into its store at the cell that the record gives, with 32-bit wrap-around. The engine's result is the sum that the store holds after the frame-end record, for each level, patch and cell. The order of records, the number of scatter records and the grouping of values into them are free. A tile may also arrive as more than one tile record, each of 288 beats, whose beats add up to the tile. A scatter record may hold a value of zero, and may name one cell in more than one lane.
+The receiver adds every data lane into its store at the cell that the record gives, with 32-bit wrap-around. The engine's result is the sum that the store holds after the frame-end record, for each level, patch and cell. The order of records, the number of scatter records and the grouping of values into them are free. A tile may also arrive as more than one tile record. The first starts at beat 0, and each later one starts at the beat where the one before was cut short, so one beat index can appear in two records. The beats of all of them add up to the tile. A scatter record may hold a value of zero, and may name one cell in more than one lane.
 
 Every record of a frame precedes that frame's end record, and no record of the next frame comes before it.
 

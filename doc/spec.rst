@@ -114,7 +114,7 @@ The formatter sends each tile's beats as a tile record, with every halo cell set
 - on the fine level, every non-zero cell, halo or interior, for its coarse parent (restriction),
 - on the coarse level, every non-zero cell, halo or interior, for each shell cell of each enabled patch that it is the parent of (mirror).
 
-It sums these values by cell in the four ghost banks while the tile's record is open. An entry holds a tag local to the tile (the halo position, the parent's offset, or the patch and shell child) and a 32-bit value, and a value of zero marks an empty entry. The store is swept into scatter records after every tile record, so it is empty whenever a record opens, and every value leaves exactly once. Records never interleave, so while a tile record is open no scatter record can leave. When a bank cannot take an update because its eviction queue is full, the formatter pads the open tile record with zero beats to its end, sends the waiting scatter records, and opens the same tile again in a new tile record that starts with zero beats up to the waiting beat. A tile can therefore arrive as more than one tile record. The receiver adds every beat, so the result is the same.
+It sums these values by cell in the four ghost banks while the tile's record is open. An entry holds a tag local to the tile (the halo position, the parent's offset, or the patch and shell child) and a 32-bit value, and a value of zero marks an empty entry. The store is swept into scatter records after every tile record, so it is empty whenever a record opens, and every value leaves exactly once. Records never interleave, so while a tile record is open no scatter record can leave. When a bank cannot take an update because its eviction queue is full, the formatter ends the open tile record with one zero beat, sends the waiting scatter records, and opens the same tile again in a new tile record that starts at the waiting beat. A tile can therefore arrive as more than one tile record. The receiver adds every beat, so the result is the same.
 
 A dense tile sends up to 904 halo values (1,345 on the fine level with the parents, and more next to a patch), so the ghost unit takes four updates a cycle, one for each bank, and slows the drain while a beat holds more than four. Within a record the tag of a parent assumes even tile origins, which the tile sizes of 10 and 14 give.
 
