@@ -1,0 +1,72 @@
+# The bump sources are written from the placed layout by signoff/bump_sources.py.
+include = ["signoff/greywacke.limits.toml", "signoff/greywacke.sources.toml"]
+design = "designs/greywacke.json"
+patience = 4
+
+[vars]
+platform = "$FLOW_HOME/platforms/asap7"
+# An early run before the typical view exists may name another by -D.
+deposit_typical = "build/deposit/deposit_tt.lib"
+
+[files]
+synth = "build/greywacke/synth.v"
+def = "build/greywacke/final.def"
+gds = "build/greywacke/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/greywacke_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/greywacke_shift.sdc"]
+
+# PORT BUDGETS
+# The ingress, drain and AXI4-Lite budgets stand in the limits. The scan ports, and every port
+# in shift, get half the period of their clock.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$platform/lef/fakeregfile_128x64.lef"
+lib = { slow = "$platform/lib/NLDM/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "$platform/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/common/fakeregfile_128x64_model.sv"]
+
+[[macro]]
+name = "deposit"
+lef = "build/deposit/deposit.lef"
+gds = "build/deposit/final.gds"
+lib = { slow = "build/deposit/deposit_ss.lib", typical = "$deposit_typical", fast = "build/deposit/deposit_ff.lib" }
+
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register block ignores AXI4-Lite protection, as the interface specification states"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in after the floorplan and stitched by placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets straight into their domains"
