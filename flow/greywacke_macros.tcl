@@ -1,0 +1,48 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# PARTITIONS
+# The north row stands in R0 and the south row in MX, so both rows show their clock and
+# particle pins to the horizontal channel.
+set master [[ord::get_db] findMaster deposit]
+set partition_width [expr {double([$master getWidth]) / $dbu}]
+set partition_height [expr {double([$master getHeight]) / $dbu}]
+foreach {name place} $partitions {
+    lassign $place column row orient
+    set x [expr {$core_left + $west_band + ($column eq "east" ? $partition_width + $channel : 0)}]
+    set y [expr {$row eq "north" ? $core_top - $partition_height : $core_bottom}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    [$block findInst $name] setPlacementStatus LOCKED
+}
+
+# GHOST BANKS
+# One column against the east core edge, centred on the horizontal channel, with the pin
+# edge towards the ghost unit between it and the partitions.
+set master [[ord::get_db] findMaster $regfile_master]
+set bank_width [expr {double([$master getWidth]) / $dbu}]
+set bank_height [expr {double([$master getHeight]) / $dbu}]
+set pin_edge_x {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    lappend pin_edge_x [[$mterm getBBox] xMin]
+}
+set pins_on_west [expr {[tcl::mathfunc::max {*}$pin_edge_x] < [$master getWidth] / 2}]
+set orient [expr {$pins_on_west ? "R0" : "MY"}]
+
+set bank_by_name {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $regfile_master} { dict set bank_by_name [$inst getName] $inst }
+}
+set names [lsort -dictionary [dict keys $bank_by_name]]
+set x [expr {$core_right - $bank_width}]
+set y [expr {($core_bottom + $core_top) / 2 + [llength $names] * $bank_height / 2}]
+foreach name $names {
+    set y [expr {$y - $bank_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    [dict get $bank_by_name $name] setPlacementStatus LOCKED
+}

@@ -1,0 +1,49 @@
+set design deposit
+set threads 8
+
+# FLOORPLAN
+set core_utilization 0.54          ;# synthesized cells and macros over the core
+set core_aspect 0.80               ;# height over width, so that the top comes out near 1.5:1
+set core_margin 1.08
+set signal_layers M2-M6
+set clock_layers M5-M6
+
+# PINS
+set pin_sides {
+    west  {particle_* drain_in_*}
+    east  {drain_out_*}
+    south {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set pin_layer_edge M4              ;# west and east edges
+set pin_layer_south M5
+set south_pin_span 24.0            ;# test and reset pins, centred on the clock pin
+
+# MACROS
+# Columns of banks from west to east, each a count and the core edge that it is flush with.
+# Pin edges alternate, so two columns face each other across one channel and the others
+# stand back to back.
+set bank_columns {{2 north} {2 north} {2 north} {2 north} {1 south}}
+set bank_facing west               ;# the first column faces the rotation
+set bank_channel 16.2              ;# 14 um of rows between halos, five hold buffers an input
+set bank_halo {1.08 0.54}
+set bank_rows_min 14.0             ;# rows beside a bank that is not flush, for their taps
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 4.32}     ;# width, spacing, pitch
+set strap_m6 {0.288 0.096 4.32}
+set macro_strap_m5 {0.12 0.072 2.16}
+
+# SCAN
+set scan_chains {clk {0 1 2 3}}      ;# clock port and the scan ports of its chains
+set scan_band 10.0                  ;# height of the serpentine bands
+set sync_first_stages {}
+set scan_enable scan_en
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+set placed_utilization_max 0.72    ;# cells, taps and macros over the core after placement

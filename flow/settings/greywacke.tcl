@@ -1,0 +1,58 @@
+set design greywacke
+set threads 8
+
+# FLOORPLAN
+# Four partitions in a 2 x 2 grid between a west and an east band. The outline follows
+# from the partitions' abstract.
+set core_margin 1.08
+set west_band 22.0
+set east_band 34.0
+set channel 10.0
+set channel_max 12.0
+set outline_ratio {1.4 1.6}        ;# width over height
+set partitions {
+    u_deposit0 {west north R0}
+    u_deposit1 {east north R0}
+    u_deposit2 {west south MX}
+    u_deposit3 {east south MX}
+}
+set signal_layers M2-M7
+set clock_layers M6-M7
+
+# PINS
+set pin_sides {
+    west  {in_*}
+    east  {out_*}
+    north {s_axi_* axi_clk axi_rst_n}
+    south {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set pin_layers_vertical M5
+set pin_layers_horizontal M4
+
+# MACROS
+set ghost_anchor east              ;# the ghost banks stand against this core edge
+set bank_halo {1.08 0.54}
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 4.32}     ;# width, spacing, pitch
+set strap_m6 {0.288 0.096 4.32}
+set strap_m7 {0.544 0.544 8.64}
+set strap_m8 {1.6 1.6 20.0}
+set strap_m9 {1.6 1.6 20.0}
+set macro_strap_m5 {0.12 0.072 2.16}
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+
+# SCAN
+set scan_chains {clk {16 17 18} axi_clk {19}}
+set scan_band 10.0
+set sync_first_stages {u_core_reset_sync.first* u_axi_reset_sync.first*}
+set scan_enable scan_en
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
