@@ -1,0 +1,16 @@
+# EQUIVALENCE OF THE SYNTHESIZED NETLIST
+# The checker refuses inputs behind a symbolic link or in its working folder, so the job
+# runs in the real build folder with its inputs one folder below.
+EQ_LIBERTY = $(shell tclsh tools/equivalence/liberty.tcl)
+
+.PHONY: deposit-equivalence
+deposit-equivalence: $(BUILD)/deposit/synth.v
+	$(eval EQ_DIR := $(realpath $(BUILD))/deposit/eqcheck)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top deposit $(addprefix --lib ,$(EQ_LIBERTY)) -o $(EQ_DIR)/in/ref.v \
+		--findings $(EQ_DIR)/in/ref.findings $(abspath $(deposit_RTL)) 2> $(EQ_DIR)/ref.log
+	cp $(BUILD)/deposit/synth.v $(EQ_DIR)/in/ && cp -r $(BUILD)/deposit/stages $(EQ_DIR)/in/
+	sed -e 's/@TOP@/deposit/' -e 's/@THREADS@/$(THREADS)/' -e "s#@LIBERTY@#$(foreach lib,$(EQ_LIBERTY),'$(lib)',)#" -e 's/,\]/]/' \
+		tools/equivalence/job.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -1 eqcheck.log; exit $$status

@@ -1,0 +1,21 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# LAYOUT
+PNR := laypnr
+PNR_RUN = $(PNR) -exit
+
+# PICTURES
+# The layout tool draws no pictures, so OpenROAD renders the placed DEF.
+VIEWER := openroad
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+CHECK_RUN = $(VIEWER) -no_init -no_splash -exit
+
+# EQUIVALENCE AND SIMULATION
+EQCHECK := eqcheck
+SIMULATOR := poppy
+
+# A change of tool version redoes the stages that use it.
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
