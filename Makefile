@@ -29,6 +29,7 @@ greywacke_BLOCK_LEFS := $(BUILD)/deposit/deposit.lef
 greywacke_BLOCK_LIBS := $(BUILD)/deposit/deposit_ss.lib
 
 FLOW_COMMON := flow/open.tcl flow/settings/kit.tcl
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 REGFILE_LIB := $(KIT)/fakeregfile_128x64.lib
 
 .PHONY: all synth floorplan place kit clean-% FORCE
@@ -63,7 +64,7 @@ floorplan: $1-floorplan
 place: $1-place
 
 $(BUILD)/$1/synth.hash: $(REGFILE_LIB) $$($1_BLOCK_LIBS) $$($1_BLOCK_LEFS) FORCE
-	$$(call stamp,$$@,$$($1_RTL) $$($1_SDC) tools/synth.tcl flow/settings/kit.tcl $(REGFILE_LIB) \
+	$$(call stamp,$$@,$$($1_RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings/kit.tcl $(REGFILE_LIB) \
 		$$($1_BLOCK_LIBS) $$($1_BLOCK_LEFS),$(SYNTH_VERSION) $(THREADS) $$($1_RTL))
 
 $(BUILD)/$1/synth.v: $(BUILD)/$1/synth.hash
@@ -73,7 +74,7 @@ $(BUILD)/$1/synth.v: $(BUILD)/$1/synth.hash
 	@grep -h "FLOW-040" $(BUILD)/$1/synth.log
 
 $(BUILD)/$1/floorplan.hash: $(BUILD)/$1/synth.v FORCE
-	$$(call stamp,$$@,$(BUILD)/$1/synth.v $$($1_SDC) $(FLOW_COMMON) flow/settings/$1.tcl flow/floorplan.tcl \
+	$$(call stamp,$$@,$(BUILD)/$1/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/settings/$1.tcl flow/floorplan.tcl \
 		$$(wildcard flow/$1_*.tcl) flow/taps.tcl flow/scan_swap.tcl $(REGFILE_LIB) $$($1_BLOCK_LIBS) $$($1_BLOCK_LEFS),$(PNR_VERSION))
 
 $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.hash
@@ -82,7 +83,7 @@ $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.hash
 	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/$1/floorplan.log 2>&1 || { tail -20 $(BUILD)/$1/floorplan.log; exit 1; }
 
 $(BUILD)/$1/place.hash: $(BUILD)/$1/floorplan.odb FORCE
-	$$(call stamp,$$@,$(BUILD)/$1/floorplan.odb $$($1_SDC) $(FLOW_COMMON) flow/settings/$1.tcl flow/place.tcl \
+	$$(call stamp,$$@,$(BUILD)/$1/floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/settings/$1.tcl flow/place.tcl flow/checks.tcl \
 		flow/scan_stitch.tcl $(REGFILE_LIB) $$($1_BLOCK_LIBS) $$($1_BLOCK_LEFS),$(PNR_VERSION))
 
 $(BUILD)/$1/place.odb: $(BUILD)/$1/place.hash
@@ -116,7 +117,7 @@ deposit-abstract: $(BUILD)/deposit/deposit.lef $(BUILD)/deposit/deposit_ss.lib $
 .PHONY: deposit-abstract
 
 $(BUILD)/deposit/abstract.hash: $(BUILD)/deposit/place.odb FORCE
-	$(call stamp,$@,$(BUILD)/deposit/place.odb $(deposit_VIEW_SDC) constraints/grade.sdc constraints/deposit_ports.sdc $(FLOW_COMMON) flow/settings/deposit.tcl flow/abstract.tcl,$(PNR_VERSION))
+	$(call stamp,$@,$(BUILD)/deposit/place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/settings/deposit.tcl flow/abstract.tcl,$(PNR_VERSION))
 
 $(BUILD)/deposit/deposit_%.lib: $(BUILD)/deposit/abstract.hash
 	LEVEL=deposit RESULTS=$(BUILD)/deposit CORNER=$(shell echo $* | tr a-z A-Z) DATABASE=$(BUILD)/deposit/place.odb \
@@ -128,3 +129,24 @@ $(BUILD)/deposit/deposit.lef: $(BUILD)/deposit/deposit_ss.lib
 include tools/equivalence/equivalence.mk
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# The README's test command: the bench and its mutants at both levels, the partition through
+# placement with the flow's own checks, equivalence of its netlist, the constraints at every
+# level before routing, and the floorplan check. Each sign-off run gets a folder of its own,
+# because a run empties its folder.
+CI := $(BUILD)/ci
+SIGNOFF := signoff
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: tools-check ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/deposit.toml --only lock,design,bench,mutants -j 4 --out $(CI)/deposit-function
+	$(SIGNOFF) run signoff/greywacke.toml --only lock,design,bench,mutants -j 4 --out $(CI)/greywacke-function
+
+ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywacke-synth
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/deposit.toml --early $(BUILD)/deposit/place.def -j 4 --out $(CI)/deposit-early
+	$(SIGNOFF) run signoff/greywacke.toml --early $(BUILD)/greywacke/synth.v -j 4 --out $(CI)/greywacke-early

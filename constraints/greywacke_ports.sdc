@@ -56,11 +56,13 @@ set_output_delay {*}$axi -max $axi_delay $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # RESETS
-# rst_n and axi_rst_n are asserted asynchronously and released through their own synchronizers,
-# so they are bounded to one core period rather than timed against a clock, and hold is left to
+# rst_n and axi_rst_n are asserted asynchronously and released through their own synchronizers.
+# The release is an ordinary clocked path from each synchronizer's second stage. The assertion
+# reaches every synchronous reset through the synchronizers' clear pins, and each reset is held
+# for at least eight core cycles, so that path is bounded to four core periods. Hold is left to
 # the synchronizers.
 set reset_ports [get_ports {rst_n axi_rst_n}]
-set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
+set_max_delay [expr {4 * $clk_period}] -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # The synchronizers' outputs also gate the ready and valid ports straight away. A bound to an

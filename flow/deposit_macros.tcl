@@ -58,8 +58,10 @@ foreach column $bank_columns left $column_left facing $facings {
     for {set k 0} {$k < $count} {incr k} {
         set inst [lindex $banks $slot]
         incr slot
+        # place_macro moves a macro up onto the 48 nm tracks of its pin layer, so a bank
+        # flush with the north edge starts on the track below.
         if {$anchor eq "north"} {
-            set y [expr {$core_top - ($k + 1) * $bank_height}]
+            set y [expr {floor(($core_top - ($k + 1) * $bank_height) / 0.048) * 0.048}]
         } else {
             set y [expr {$core_bottom + $k * $bank_height}]
         }

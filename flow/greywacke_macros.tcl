@@ -15,7 +15,9 @@ set partition_height [expr {double([$master getHeight]) / $dbu}]
 foreach {name place} $partitions {
     lassign $place column row orient
     set x [expr {$core_left + $west_band + ($column eq "east" ? $partition_width + $channel : 0)}]
-    set y [expr {$row eq "north" ? $core_top - $partition_height : $core_bottom}]
+    # place_macro moves a block up onto the tracks of its pin layers, so the north row starts
+    # on the 48 nm track below the core's top edge.
+    set y [expr {$row eq "north" ? floor(($core_top - $partition_height) / 0.048) * 0.048 : $core_bottom}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     [$block findInst $name] setPlacementStatus LOCKED
 }
@@ -45,4 +47,19 @@ foreach name $names {
     set y [expr {$y - $bank_height}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     [dict get $bank_by_name $name] setPlacementStatus LOCKED
+}
+
+# CHANNELS
+# The channels carry the particle buses and their repeaters. Soft blockages keep the placer's
+# logic in the bands, and leave the channels to the buffers that repair puts there.
+set column_gap_left [expr {$core_left + $west_band + $partition_width}]
+set row_gap_bottom [expr {$core_bottom + $partition_height}]
+set row_gap_top [expr {floor(($core_top - $partition_height) / 0.048) * 0.048}]
+set channels [list \
+    [list $column_gap_left $core_bottom [expr {$column_gap_left + $channel}] $core_top] \
+    [list [expr {$core_left + $west_band}] $row_gap_bottom [expr {$core_right - $east_band}] $row_gap_top]]
+foreach box $channels {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
 }

@@ -44,6 +44,7 @@ set sync_first_stages {}
 set scan_enable scan_en
 
 # PLACEMENT
+set repair_utilization 72          ;# percent of the core, cells, taps and macros
 set place_density 0.62
 set place_seed 1
 set placed_utilization_max 0.72    ;# cells, taps and macros over the core after placement

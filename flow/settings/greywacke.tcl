@@ -54,5 +54,6 @@ set sync_first_stages {u_core_reset_sync.first* u_axi_reset_sync.first*}
 set scan_enable scan_en
 
 # PLACEMENT
+set repair_utilization 94          ;# percent of the core; the partitions alone take 77%
 set place_density 0.60
 set place_seed 1
