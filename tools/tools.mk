@@ -19,3 +19,10 @@ SIMULATOR := poppy
 # A change of tool version redoes the stages that use it.
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+
+# A missing tool fails the run at once.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQCHECK) $(SIMULATOR); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
