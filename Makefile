@@ -130,6 +130,14 @@ include tools/equivalence/equivalence.mk
 
 FORCE:
 
+# PICTURES FOR THE RUN RECORDS
+# Small copies of each level's placed picture, for runs/ and the README.
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png)
+	for level in $(LEVELS); do \
+		$(IMAGE_SHRINK) $(BUILD)/$$level/$${level}_placed.png runs/$${level}_placed.png; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench at both levels, the partition through
 # placement with the flow's own checks, equivalence of its netlist, the constraints at every

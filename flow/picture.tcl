@@ -13,4 +13,5 @@ foreach net [$block getNets] {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
 foreach row [$block getRows] { odb::dbRow_destroy $row }
-save_image -width 1600 $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width $::env(IMAGE)

@@ -16,6 +16,7 @@ save_stage 2_1_global
 source flow/scan_stitch.tcl
 save_stage 2_2_scan
 source flow/checks.tcl
+write_verilog $results/gplace.v
 
 # REPAIR
 # Slew, load and fanout first, then setup against the ideal clock, then the limits again
