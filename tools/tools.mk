@@ -11,6 +11,7 @@ PNR_RUN = $(PNR) -exit
 VIEWER := openroad
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 CHECK_RUN = $(VIEWER) -no_init -no_splash -exit
+IMAGE_SHRINK = convert -resize 480x -colors 64
 
 # EQUIVALENCE AND SIMULATION
 EQCHECK := eqcheck
