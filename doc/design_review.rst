@@ -24,12 +24,12 @@ First review
      - high
      - Halo charge had two owners: the partitions drained the halo and the receiver added it, and the ghost unit summed it as well. A particle at x = 39.7 with q = 1000 gave cell 40 twice its share.
      - Tile records carry zero in every halo cell; the ghost unit is the only path for halo values and sends each exactly once.
-     - ``boundaries`` (footprints across tile faces, edges and corners)
+     - ``bounds`` (footprints across tile faces, edges and corners)
    * - R3
      - medium
      - Sharing a coarse cell among its fine children by floor and remainder is not linear: deposits of 1 and 2 drained together and drained apart gave different fine values.
      - Restriction adds each fine value to its parent; the mirror copies a coarse value unchanged into each shell child. Both are sums, so partial drains give the same result.
-     - ``interleave`` (fine and coarse particles interleaved so one coarse tile drains several times)
+     - ``order`` (fine and coarse particles interleaved so one coarse tile drains several times, and shuffled)
    * - R4
      - low
      - ``COLUMNS`` of 4, 5 or 6 falls short of min(1, 4N/27), because a particle takes ceil(27/N) cycles.
@@ -44,17 +44,17 @@ First review
      - medium
      - With asynchronous assertion into synchronous resets, ``in_ready`` stayed high for one edge after ``rst_n`` fell and a particle was lost; AXI ready and valid outputs did the same; a reset inside a record left the receiver waiting for ``out_last``.
      - Every ready and valid port is gated directly by its synchronized reset; records are framed by ``out_first``; a core reset aborts the frame and resets the mesh buffer with it.
-     - ``reset_core``, ``reset_axi``, ``reset_both`` (reset asserted in each cycle of a transfer on each port)
+     - ``core_reset``, ``axi_reset``, ``both_reset`` (reset asserted in each cycle of a transfer on each port)
    * - R7
      - medium
      - ``clk`` and ``axi_clk`` are synchronous, but a one-cycle core event can fall between two ``axi_clk`` edges, and a one-cycle AXI strobe spans two core edges and acts twice. Static timing passes both.
      - Events cross as toggles with an edge detector on the receiving side; configuration crosses as levels.
-     - ``axi`` (commits and frame ends counted, in both core phases)
+     - ``registers`` (commits and frame ends counted, in both core phases)
    * - R8
      - medium
      - Copying the configuration at a frame boundary was not atomic: a box moved by two 32-bit writes could be copied half-written, giving an empty box.
      - Shadow registers with a commit; the core loads only a committed set, at core reset release and at the first frame boundary after a commit.
-     - ``axi`` (commit while a frame is in flight)
+     - ``registers`` (commit while a frame is in flight)
    * - R9
      - high
      - The top's drop share of 1.75% could not be met with bumps at 40 um and the rails alternating; scaled from a reference grid the drop was about 3.9% with point sources.
@@ -92,21 +92,44 @@ Second review
      - high
      - A frame ends with a coarse tile beside patch 0 while a commit that moves patch 0 is pending. The router loads the new boxes at the boundary, but the last tile still has to drain and the ghost unit still has to mirror its charge, so the old frame's boundary charge lands at the new patch position. A test that lets the engine go idle before the commit passes.
      - At a frame end the router holds the next frame's particles until the frame-end record has been sent, and loads a pending commit only then. The ghost unit therefore works only with the boxes of its own frame.
-     - ``axi`` (commit that moves a patch, pending across a frame end with a coarse tile next to the patch)
+     - ``registers`` (commit that moves a patch, pending across a frame end with a coarse tile next to the patch)
    * - S2
      - high
      - Software commits configuration A, then starts writing configuration B before the frame boundary. The router copied the live shadows and saw A with one bound of B. An AXI reset between commit and boundary, or a core reset during uncommitted writes, also loaded a half-written set.
      - ``COMMIT`` copies the shadows into a committed set at once. The core loads only from that set, also after a core reset, and an AXI reset alone leaves it unchanged.
-     - ``axi`` (shadow writes after a commit); ``reset_axi`` and ``reset_core`` (configuration kept)
+     - ``registers`` (shadow writes after a commit); ``axi_reset`` and ``core_reset`` (configuration kept)
    * - S3
      - medium
      - After one commit the commit toggle is 1. An AXI reset alone cleared it to 0, the core's detector saw a change and recorded a false commit of reset values. A core reset alone did the opposite. After an even number of commits neither showed.
      - The sending toggles are cleared only when both resets are asserted, and a detector copies its toggle while its own domain is in reset.
-     - ``reset_core`` and ``reset_axi``, each after an odd and an even number of commits and frames
+     - ``core_reset`` and ``axi_reset``, each after an odd and an even number of commits and frames
    * - S4
      - medium
      - A coarse particle at x = 0.0 puts half its charge in cell -1. Positions are unsigned and no register gave the mesh size, so a 20-bit address wrapped to 1,048,575, which the mesh buffer does not have.
      - Level-local cells are 0 to 510 for particles, so footprints reach -1 to 511, and record addresses are signed 10-bit. The mesh buffer stores or folds the outer cells. Particles outside are dropped and counted.
-     - ``boundaries`` (particles at both ends of each axis, and outside)
+     - ``bounds`` (particles at both ends of each axis, and outside)
+
+Changes after the first synthesis
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - high
+     - The top synthesized to 37,700 cells of its own against the estimate of 17,000 (the ghost unit alone is 23,700). In the planned 18 and 20 um bands the top placed at 97.8% utilization with a worst slack of -8.6 ns, and the placer spread band logic into the 10 um channels.
+     - Bands widened to 22 um (west) and 34 um (east), partitions drawn 0.80 high over wide so that the die stays near 1.5:1 (316 x 212 um), and soft blockages over the channels. No function was cut.
+     - runs 4 to 8 (*Top placement*); the floorplan check holds the outline ratio between 1.4 and 1.6
+   * - R14
+     - high
+     - The ghost store holds 512 values, and a dense tile brings 904 to 1,700, while no scatter record may leave during an open tile record. The tile record is then cut short and the drain waits for the store to empty, so at one particle per interior cell the rate is 0.80, below the review's own failing case for R1 (0.83).
+     - Not fixed yet. Planned: scatter records interleaved with tile records, halo and mirror values (each unique within a tile) streamed rather than stored, and parents summed within a beat before the store.
+     - ``sparse`` (fails, listed)
 
 Checked and found sound: the latency budget (16 of 18 cycles), the bank map (any 3 x 3 plane of a footprint hits nine banks), the centre-cell remainder, order-free wrap-around sums, the accumulate loop at SS (about 780 of 952 ps), the port budgets, pin counts on the partition and top edges, the particle buses in a 10 um channel, the clock trunk layers against the layer directions, and the derates bounding fresh and aged hold.

@@ -179,12 +179,13 @@ In ``shift`` the tester drives ``clk`` and ``axi_clk`` at 200 MHz with ``test_mo
 Floorplan
 ---------
 
-The first synthesis sets the sizes below, and each partition is drawn at 54% starting utilization of its core.
+Each partition is drawn at 54% starting utilization of its core, from its synthesized cells and banks: 28,324 cells and 6,336 um2 give a core of 121.6 x 97.7 um, drawn 0.80 high over wide, and an outline of 123.8 x 99.9 um. The top synthesizes to 37,700 cells of its own, more than twice the first estimate of 17,000, most of them in the ghost unit. Its bands are sized for that:
 
 - The four partitions sit in a 2 x 2 grid. The north row is placed R0 and the south row MX, so the two rows mirror about the horizontal channel.
-- Channels between partitions are 10 um wide, within the limit of 12 um.
-- The west band (18 um) holds the skid buffer and the router, with the AXI4-Lite block at its north end under the AXI pins.
-- The east band (20 um) holds the drain merge, the ghost unit with its four banks in one column, and the formatter beside the output pins.
+- Channels between partitions are 10 um wide, within the limit of 12 um. They carry the particle buses and their repeaters, and soft placement blockages keep other logic out of them.
+- The west band (22 um) holds the skid buffer and the router, with the AXI4-Lite block at its north end under the AXI pins.
+- The east band (34 um) holds the drain merge, the ghost unit with its four banks in one column, and the formatter beside the output pins.
+- The die is then about 316 x 212 um, 1.49:1.
 - Nothing of the top is placed over a partition. ``u_deposit0`` and ``u_deposit2`` take particles straight from the west band. The particle buses of ``u_deposit1`` and ``u_deposit3`` run east along the horizontal channel. Each drain hop crosses only the vertical channel, and two drain streams reach the east band.
 
 Inside a partition the data flows west to east: particle pins and the weight unit on the west side, the columns in the middle, then the rotation, and the nine banks with their accumulators in the east half. Bank pins face the accumulators, and each pin channel leaves room for about five hold buffers per input. Banks sit flush with the core edge or with at least 14 um of rows beside them, so every row gets taps. ``drain_in`` pins are on the west edge and ``drain_out`` pins on the east edge at matching heights. The clock pin is at the middle of the edge that faces the horizontal channel.
