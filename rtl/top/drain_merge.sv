@@ -81,21 +81,59 @@ module drain_merge (
     end
   end
 
+  // LANDING REGISTERS
+  // The drain_out pins of the chain tails are up to 100 um from the lane adds, so each chain
+  // lands in a register first, and drain_out_ready comes straight from a register.
+  logic         north_landed_valid;
+  logic [255:0] north_landed_data;
+  logic         north_landed_last;
+  logic         south_landed_valid;
+  logic [255:0] south_landed_data;
+  logic         south_landed_last;
+  logic         beat_fire;
+
+  skid_buffer #(
+    .WIDTH (257)
+  ) u_north_landing (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (north_valid),
+    .in_ready  (north_ready),
+    .in_data   ({north_last, north_data}),
+    .out_valid (north_landed_valid),
+    .out_ready (beat_fire),
+    .out_data  ({north_landed_last, north_landed_data})
+  );
+
+  skid_buffer #(
+    .WIDTH (257)
+  ) u_south_landing (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (south_valid),
+    .in_ready  (south_ready),
+    .in_data   ({south_last, south_data}),
+    .out_valid (south_landed_valid),
+    .out_ready (beat_fire),
+    .out_data  ({south_landed_last, south_landed_data})
+  );
+
   // BEAT MERGE
   logic         merge_room;
-  logic         beat_fire;
   logic         end_fire;
   logic [8:0]   beat;
   logic [255:0] sum;
 
-  assign beat_fire = head_valid & ~head_frame_end & north_valid & south_valid & merge_room;
+  assign beat_fire = head_valid & ~head_frame_end & north_landed_valid & south_landed_valid
+                   & merge_room;
   assign end_fire = head_valid & head_frame_end & merge_room;
-  assign north_ready = beat_fire;
-  assign south_ready = beat_fire;
   assign pop = end_fire | (beat_fire & (beat == LAST_BEAT));
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign sum[32*lane+31:32*lane] = north_data[32*lane+31:32*lane] + south_data[32*lane+31:32*lane];
+    assign sum[32*lane+31:32*lane] = north_landed_data[32*lane+31:32*lane]
+                                   + south_landed_data[32*lane+31:32*lane];
   end
 
   always_ff @(posedge clk) begin
@@ -109,8 +147,8 @@ module drain_merge (
   // Both chains end a tile on beat 287, because the chain heads never raise last.
   always_ff @(posedge clk) begin
     if (rst_n && beat_fire) begin
-      assert (north_last == (beat == LAST_BEAT));
-      assert (south_last == (beat == LAST_BEAT));
+      assert (north_landed_last == (beat == LAST_BEAT));
+      assert (south_landed_last == (beat == LAST_BEAT));
     end
   end
 

@@ -64,17 +64,21 @@ module formatter (
   logic [31:0]  lane_x;                   // the positions serve the ghost unit's decoder
   logic [31:0]  lane_y;
   logic [31:0]  lane_z;
+  logic [47:0]  word_x_select;
+  logic [47:0]  word_y_select;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]   lane_halo;
   logic [255:0] interior;
 
   ghost_lane_position u_position (
-    .grid_address (grid_address),
-    .grid_bank    (grid_bank),
-    .lane_x       (lane_x),
-    .lane_y       (lane_y),
-    .lane_z       (lane_z),
-    .lane_halo    (lane_halo)
+    .grid_address  (grid_address),
+    .grid_bank     (grid_bank),
+    .lane_x        (lane_x),
+    .lane_y        (lane_y),
+    .lane_z        (lane_z),
+    .lane_halo     (lane_halo),
+    .word_x_select (word_x_select),
+    .word_y_select (word_y_select)
   );
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane

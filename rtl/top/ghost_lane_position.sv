@@ -5,7 +5,9 @@ module ghost_lane_position (
   output logic [31:0] lane_x,           // lane s in bits 4s+3:4s
   output logic [31:0] lane_y,
   output logic [31:0] lane_z,
-  output logic [7:0]  lane_halo
+  output logic [7:0]  lane_halo,
+  output logic [47:0] word_x_select,    // word w's x in bits 12w+11:12w, one-hot
+  output logic [47:0] word_y_select
 );
 
   // A beat's four words share their z-pair, so bits 6:4 of the address hold for all.
@@ -46,6 +48,16 @@ module ghost_lane_position (
                  || ((low_address[1:0] == 2'd3) && (column == 2'd2));
     assign y_edge = ((low_address[3:2] == 2'd0) && (row == 2'd0))
                  || ((low_address[3:2] == 2'd3) && (row == 2'd2));
+
+    // The one-hot positions are decoded from the address and the bank without the sums.
+    for (genvar step = 0; step < 3; step++) begin : g_select
+      for (genvar block = 0; block < 4; block++) begin : g_block
+        assign word_x_select[12*word + 3*block + step] =
+            (low_address[1:0] == 2'(block)) && (column == 2'(step));
+        assign word_y_select[12*word + 3*block + step] =
+            (low_address[3:2] == 2'(block)) && (row == 2'(step));
+      end
+    end
 
     assign lane_x[8*word+3:8*word] = x;
     assign lane_x[8*word+7:8*word+4] = x;

@@ -91,10 +91,12 @@ module ghost_unit (
 
   // DECODE AND PICK
   logic         pass_valid;
-  logic         pass_free;
+  logic         pass_ready;
   logic [463:0] pass_lanes;
-  logic [39:0]  pass_slot_valid;
-  logic [79:0]  pass_slot_bank;
+  logic [159:0] pass_wanted;
+  logic [7:0]   pass_halo_share;
+  logic [3:0]   pass_extra_share;
+  logic [15:0]  pass_main_share;
   logic [8:0]   pass_halo_base;
   logic [8:0]   pass_mirror_base;
   logic [3:0]   pass_parent_base;
@@ -119,10 +121,12 @@ module ghost_unit (
     .candidate_count  (candidate_count),
     .candidates       (candidates),
     .pass_valid       (pass_valid),
-    .pass_free        (pass_free),
+    .pass_ready       (pass_ready),
     .pass_lanes       (pass_lanes),
-    .pass_slot_valid  (pass_slot_valid),
-    .pass_slot_bank   (pass_slot_bank),
+    .pass_wanted      (pass_wanted),
+    .pass_halo_share  (pass_halo_share),
+    .pass_extra_share (pass_extra_share),
+    .pass_main_share  (pass_main_share),
     .pass_halo_base   (pass_halo_base),
     .pass_mirror_base (pass_mirror_base),
     .pass_parent_base (pass_parent_base),
@@ -134,11 +138,13 @@ module ghost_unit (
     .clk              (clk),
     .rst_n            (rst_n),
     .pass_valid       (pass_valid),
-    .pass_free        (pass_free),
+    .pass_ready       (pass_ready),
     .fine             (level),
     .pass_lanes       (pass_lanes),
-    .pass_slot_valid  (pass_slot_valid),
-    .pass_slot_bank   (pass_slot_bank),
+    .pass_wanted      (pass_wanted),
+    .pass_halo_share  (pass_halo_share),
+    .pass_extra_share (pass_extra_share),
+    .pass_main_share  (pass_main_share),
     .pass_halo_base   (pass_halo_base),
     .pass_mirror_base (pass_mirror_base),
     .pass_parent_base (pass_parent_base),
