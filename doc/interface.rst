@@ -151,7 +151,7 @@ All registers are 32 bits wide at word addresses. Reads of unlisted addresses re
    * - 0x004
      - ``STATUS``
      - R, W1C
-     - bit 0 ``COMMIT_PENDING``: a commit has not yet been loaded by the core. Bit 1 ``READY``: the core is out of reset and its banks are clear. Bit 2 ``FRAME_DONE``: set when a frame-end record has been sent, cleared by writing 1.
+     - bit 0 ``COMMIT_PENDING``: a commit has not yet been loaded by the core. Bit 1 ``READY``: the core is out of reset and its banks are clear. Bit 2 ``FRAME_DONE``: set when a frame-end record has been sent, at most 8 ``clk`` cycles after its transfer, and cleared by writing 1.
    * - 0x008
      - ``FRAME_COUNT``
      - R

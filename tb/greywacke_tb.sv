@@ -1270,6 +1270,8 @@ module greywacke_tb;
       end
       send_part(1, frame_length[1] - 1, 1);
       wait_frames();
+      // FRAME_DONE may take up to eight core cycles after the frame-end record to show.
+      repeat (8) @(posedge clk);
       check_register(STATUS, READY | FRAME_DONE);
     end
 
