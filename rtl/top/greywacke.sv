@@ -70,7 +70,7 @@ module greywacke (
     .reset_n_out (axi_reset_n)
   );
 
-  // registered copy for the partitions and the ghost unit
+  // registered copy for the partitions
   always_ff @(posedge clk) begin
     unit_rst_n <= core_rst_n;
   end
@@ -310,9 +310,11 @@ module greywacke (
   logic [31:0] frame_count;
   logic        ghost_ready;
 
+  // The ghost unit takes the synchronizer's output, which asserts at once, so that none of
+  // its registers is judged before its reset has acted.
   ghost_formatter u_ghost_formatter (
     .clk            (clk),
-    .rst_n          (unit_rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .tile_valid     (tile_valid),

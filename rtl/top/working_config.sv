@@ -3,7 +3,7 @@ module working_config (
   input  logic         clk,
   input  logic         rst_n,              // synchronized core reset
   input  logic         axi_rst_n,          // synchronized AXI reset, seen as a level
-  input  logic         unit_rst_n,         // registered copy given to the partitions and the ghost unit
+  input  logic         unit_rst_n,         // registered copy given to the partitions
 
   // start-up
   input  logic [3:0]   partition_ready,
