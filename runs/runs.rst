@@ -107,3 +107,33 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - n/a
      - 61,679
      - `Top placement <03-top-placement.rst>`_
+   * - 9
+     - greywacke
+     - placement, RTL fixes in merge and ghost unit
+     - -460
+     - -227
+     - -6.8
+     - n/a
+     - n/a
+     - 61,909
+     - `Top placement <03-top-placement.rst>`_
+   * - 10
+     - greywacke
+     - placement, density 0.85
+     - -616
+     - -211
+     - -7.0
+     - n/a
+     - n/a
+     - 61,918
+     - `Top placement <03-top-placement.rst>`_
+   * - 11
+     - greywacke
+     - placement, density 0.60 again
+     - -460
+     - -227
+     - -6.8
+     - n/a
+     - n/a
+     - 61,909
+     - `Top placement <03-top-placement.rst>`_
