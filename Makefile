@@ -126,6 +126,67 @@ $(BUILD)/deposit/deposit_%.lib: $(BUILD)/deposit/abstract.hash
 
 $(BUILD)/deposit/deposit.lef: $(BUILD)/deposit/deposit_ss.lib
 
+# CLOCK TREE, ROUTING AND GDS OF THE PARTITION
+# The clock tree and routing time the slow and fast corners together.
+CORNERS_COMMON := flow/open_corners.tcl flow/reports.tcl flow/settings/kit.tcl
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The register file has no layout in the kit and stays a black box in the GDS.
+GDS_ALLOW_EMPTY := fake.*
+
+.PHONY: deposit-cts deposit-route deposit-gds
+deposit-cts: $(BUILD)/deposit/cts.odb
+deposit-route: $(BUILD)/deposit/final.odb
+deposit-gds: $(BUILD)/deposit/final.gds
+
+$(BUILD)/deposit/cts.hash: $(BUILD)/deposit/place.odb FORCE
+	$(call stamp,$@,$(BUILD)/deposit/place.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/deposit.tcl flow/cts.tcl \
+		$(REGFILE_LIB),$(PNR_VERSION))
+
+$(BUILD)/deposit/cts.odb: $(BUILD)/deposit/cts.hash
+	LEVEL=deposit RESULTS=$(BUILD)/deposit PLACED=$(BUILD)/deposit/place.odb SDC=$(deposit_SDC) BLOCK_LIBS= BLOCK_LEFS= \
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/deposit/cts.log 2>&1 || { tail -20 $(BUILD)/deposit/cts.log; exit 1; }
+	@cat $(BUILD)/deposit/cts_summary.txt
+
+$(BUILD)/deposit/route.hash: $(BUILD)/deposit/cts.odb FORCE
+	$(call stamp,$@,$(BUILD)/deposit/cts.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/deposit.tcl flow/route.tcl \
+		$(REGFILE_LIB),$(PNR_VERSION))
+
+$(BUILD)/deposit/final.odb: $(BUILD)/deposit/route.hash
+	LEVEL=deposit RESULTS=$(BUILD)/deposit CLOCKED=$(BUILD)/deposit/cts.odb SDC=$(deposit_SDC) BLOCK_LIBS= BLOCK_LEFS= \
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/deposit/route.log 2>&1 || { tail -20 $(BUILD)/deposit/route.log; exit 1; }
+	@cat $(BUILD)/deposit/route_summary.txt
+
+$(BUILD)/deposit/final.def: $(BUILD)/deposit/final.odb
+
+$(BUILD)/deposit/gds.hash: $(BUILD)/deposit/final.odb FORCE
+	$(call stamp,$@,$(BUILD)/deposit/final.def flow/gds.py $(KIT_LEFS) $(KIT_GDS),$(STREAM_VERSION) $(GDS_ALLOW_EMPTY))
+
+$(BUILD)/deposit/final.gds: $(BUILD)/deposit/gds.hash
+	PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) flow/gds.py -rd def_file=$(BUILD)/deposit/final.def -rd gds_file=$@ \
+		-rd top=deposit -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		> $(BUILD)/deposit/gds.log 2>&1 || { tail -20 $(BUILD)/deposit/gds.log; exit 1; }
+
+# ROUTED PARTITION VIEWS
+# The same views from the routed partition, with its clock tree and extracted wires, beside
+# those of the placed one, which the top reads until it moves over.
+ROUTED_VIEWS := $(BUILD)/deposit/routed
+deposit-abstract-routed: $(ROUTED_VIEWS)/deposit.lef $(ROUTED_VIEWS)/deposit_ss.lib $(ROUTED_VIEWS)/deposit_tt.lib \
+	$(ROUTED_VIEWS)/deposit_ff.lib
+.PHONY: deposit-abstract-routed
+
+$(ROUTED_VIEWS)/abstract.hash: $(BUILD)/deposit/final.odb FORCE
+	$(call stamp,$@,$(BUILD)/deposit/final.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/settings/deposit.tcl flow/abstract.tcl,$(PNR_VERSION))
+
+$(ROUTED_VIEWS)/deposit_%.lib: $(ROUTED_VIEWS)/abstract.hash
+	LEVEL=deposit RESULTS=$(ROUTED_VIEWS) CORNER=$(shell echo $* | tr a-z A-Z) DATABASE=$(BUILD)/deposit/final.odb \
+	SDC=$(deposit_VIEW_SDC) BLOCK_LIBS= BLOCK_LEFS= \
+	$(PNR_RUN) flow/abstract.tcl > $(ROUTED_VIEWS)/abstract_$*.log 2>&1 || { tail -20 $(ROUTED_VIEWS)/abstract_$*.log; exit 1; }
+
+$(ROUTED_VIEWS)/deposit.lef: $(ROUTED_VIEWS)/deposit_ss.lib
+
 include tools/equivalence/equivalence.mk
 
 FORCE:
@@ -159,3 +220,26 @@ ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywa
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/deposit.toml --early $(BUILD)/deposit/place.def -j 4 --out $(CI)/deposit-early
 	$(SIGNOFF) run signoff/greywacke.toml --early $(BUILD)/greywacke/synth.v -j 4 --out $(CI)/greywacke-early
+
+# OWN CHECKS
+# Latency of one coarse particle from the in_ port to its first bank write, against the
+# specification's limit. LATENCY_LIMIT sets another limit, such as one below the measured
+# value to see the check fail.
+LATENCY_LIMIT ?= 18
+LATENCY_DIR := $(BUILD)/checks/latency
+LATENCY_SOURCES = rtl/common/fakeregfile_128x64_model.sv tests/icg_cell_model.sv \
+	$(sort $(deposit_RTL) $(greywacke_RTL)) tests/latency_tb.sv
+
+.PHONY: latency
+latency: $(LATENCY_DIR)/obj/latency
+	@$< +verilator+seed+1 +verilator+rand+reset+2 +limit=$(LATENCY_LIMIT) > $(LATENCY_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -h "^NOTE\|^FIGURE" $(LATENCY_DIR)/sim.log; \
+	grep -h "^LATENCY" $(LATENCY_DIR)/sim.log || { tail -20 $(LATENCY_DIR)/sim.log; echo "LATENCY FAIL: no verdict"; }; \
+	[ $$status -eq 0 ] && grep -q "^LATENCY PASS" $(LATENCY_DIR)/sim.log
+
+$(LATENCY_DIR)/obj/latency: $(LATENCY_SOURCES)
+	@mkdir -p $(LATENCY_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+		-j 4 --threads 1 --top-module latency_tb -Mdir $(LATENCY_DIR)/obj -o latency $(LATENCY_SOURCES) \
+		> $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }

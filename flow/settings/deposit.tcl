@@ -48,3 +48,29 @@ set repair_utilization 72          ;# percent of the core, cells, taps and macro
 set place_density 0.62
 set place_seed 1
 set placed_utilization_max 0.72    ;# cells, taps and macros over the core after placement
+
+# CORNERS
+# From the clock tree on, the slow and fast corners are timed in one session, so that hold
+# buffers for FF are weighed against setup at SS.
+set timing_corners {SS FF}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30              ;# ps, the tree with its routing
+set clock_trunk_width 2            ;# times the layer's own, and the same for spacing
+
+# REPAIR FROM THE TREE ON
+set setup_margin 10                ;# ps
+set hold_margin 8                  ;# ps, since flat timing reads hold 4 to 6 ps worse inside the block
+set tree_repair_utilization 80     ;# percent of the core, hold buffers included
+
+# ROUTING
+set route_time_limit 2400          ;# seconds of detailed routing, after which violations are left
+# Decap cells carry M1 obstructions and would land on routed wires, so the rows are filled with
+# plain fillers after routing, of each threshold voltage in use so that the implants join.
+set fill_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,0 +1,58 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# def_file, gds_file, top, lefs, cells and allow_empty are set by KLayout's -rd options.
+platform = os.environ["PLATFORM_DIR"]
+
+# LAYOUT OF THE ROUTED DEF
+# The platform's technology file gives the layer map. Its LEF paths count from the DEF's
+# folder, and a DEF read from elsewhere loses its vias with only a warning, so every LEF is
+# named here by its full path.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(top).cell_index()
+
+# CELLS
+# The cells that the DEF reader made from the LEF views are emptied and then take their
+# layouts from the kit's GDS files. Vias stay as the reader drew them.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cells.split():
+    layout.read(path)
+
+merged = db.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top).copy_tree(layout.cell(top))
+
+# A cell left without a layout is an error, unless it is a black box such as the register file.
+allowed = re.compile(allow_empty)
+errors = 0
+for cell in merged.each_cell():
+    if cell.is_empty():
+        if allowed.fullmatch(cell.name):
+            print(f"gds: {cell.name} stays a black box")
+        else:
+            print(f"gds: {cell.name} has no layout")
+            errors += 1
+    elif cell.name != top and cell.parent_cells() == 0:
+        print(f"gds: {cell.name} is placed nowhere")
+        errors += 1
+
+if errors:
+    sys.exit(1)
+
+# No time stamps, so that the same layout gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(gds_file, save)
+print(f"gds: wrote {gds_file}, {merged.cells()} cells")
