@@ -13,6 +13,11 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 CHECK_RUN = $(VIEWER) -no_init -no_splash -exit
 IMAGE_SHRINK = convert -resize 480x -colors 64
 
+# GDS
+# KLayout merges the routed DEF with the kit's cell layouts.
+STREAM := klayout
+STREAM_RUN = $(STREAM) -zz -r
+
 # EQUIVALENCE AND SIMULATION
 EQCHECK := eqcheck
 SIMULATOR := poppy
@@ -20,6 +25,7 @@ SIMULATOR := poppy
 # A change of tool version redoes the stages that use it.
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+STREAM_VERSION := $(shell $(STREAM) -v 2>/dev/null)
 
 # A missing tool fails the run at once.
 .PHONY: tools-check
@@ -27,3 +33,6 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(EQCHECK) $(SIMULATOR); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# OWN CHECKS
+include tools/fourstate.mk tools/scan_shift.mk
