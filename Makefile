@@ -202,14 +202,14 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png)
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench at both levels, the partition through
 # placement with the flow's own checks, equivalence of its netlist, the constraints at every
-# level before routing, and the floorplan check. Each sign-off run gets a folder of its own,
-# because a run empties its folder. Mutants join once every run of the bench passes, because
-# the check needs them all to pass with no mutant on.
+# level before routing, the floorplan check and the project's own short checks. Each sign-off
+# run gets a folder of its own, because a run empties its folder. Mutants and coverage join
+# once every run of the bench passes, because both need every run to pass unchanged.
 CI := $(BUILD)/ci
 SIGNOFF := signoff
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-own
 
-ci: tools-check ci-function ci-flow ci-early
+ci: tools-check ci-function ci-flow ci-early ci-own
 
 ci-function:
 	$(SIGNOFF) run signoff/deposit.toml --only lock,design,bench -j 4 --out $(CI)/deposit-function
@@ -220,6 +220,10 @@ ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywa
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/deposit.toml --early $(BUILD)/deposit/place.def -j 4 --out $(CI)/deposit-early
 	$(SIGNOFF) run signoff/greywacke.toml --early $(BUILD)/greywacke/synth.v -j 4 --out $(CI)/greywacke-early
+
+# The project's own short checks: four-state start, latency, and scan shift on the placed partition.
+ci-own: ci-flow
+	$(MAKE) fourstate latency deposit-scan
 
 # OWN CHECKS
 # Latency of one coarse particle from the in_ port to its first bank write, against the
