@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with the long-life derates and 30 ps of setup uncertainty, on ideal clocks and placement parasitics. Hold before the clock tree is shown for completeness only. Overflow and DRC are not measured before routing. Area is the placed cell and macro area reported by the layout tool; for the top it includes the four partitions' outlines.
+One row for each run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with the long-life derates and 30 ps of setup uncertainty, on ideal clocks and placement parasitics. Hold before the clock tree is shown for completeness only. Overflow and DRC are not measured before routing. From run 12 on, timing is the sign-off command's, on extracted parasitics with the built clock tree, and hold is given at SS and FF. Area is the placed cell and macro area reported by the layout tool; for the top it includes the four partitions' outlines.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - n/a
      - 61,909
      - `Top placement <03-top-placement.rst>`_
+   * - 12
+     - deposit
+     - first full pass: clock tree, route, GDS, whole sign-off (SIGNOFF OPEN)
+     - -16.6 (SS)
+     - -0.05 (SS)
+     - -63.6 (SS), -55.1 (FF)
+     - 51% of the die, up to 303%
+     - 67,371 router markers, 7,645 deck markers, 356 LVS shorts
+     - 9,149
+     - `Partition first full pass <05-deposit-first-full-pass.rst>`_
