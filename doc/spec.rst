@@ -199,6 +199,15 @@ M8 and M9 carry the top's power mesh and no signals. M7 straps bridge it to the 
 
 The expected power density is about 2 W/mm2: 40 macros at the specification's estimate of 1.8 mW, plus the logic. The static drop limit of 2.5% per rail is shared out as 0.5% inside a partition and 2.0% at the top, because the drops of the two levels add. The register file's own Liberty power figures are placeholders, so power and drop are computed on a run-time copy of the view without its power groups, and each macro counts exactly 1.8 mW. Every figure that rests on that model is an estimate.
 
+Port budgets
+------------
+
+Top ports are timed from the mean clock arrival at their registers, with the delays of the specification: 620 ps each way on the ingress (``in_*``), 430 ps each way on the drain (``out_*``), and half of ``axi_clk``'s period, 952 ps, each way on the AXI4-Lite group against ``axi_clk``. Scan ports get half of their clock's period. Minimum delays are 0. Every input is driven by an LVT ``BUFx4`` and every output carries 4 fF, about 20 um of wire at 0.17 fF/um and one buffer input.
+
+The resets are asynchronous inputs. Their assertion reaches the synchronous resets through the synchronizers' clear pins within four core periods, because every reset is held for eight. The ready and valid ports that they gate fall within one core period. Their release is timed as an ordinary clocked path from each synchronizer's second stage.
+
+Every partition port has a register on both sides of the boundary. The budget of a partition port is 60% of the period as input delay and 60% as output delay, so each partition keeps 0.4 T less 30 ps of uncertainty, 351 ps, on its own side. The top then has 0.2 T, 190 ps, for the wire between two pins. Two partitions that each meet their budgets therefore meet together on a hop, since 0.6 T + 0.6 T covers the period with the wire in it. The expected use is far below the budget: about 100 ps from a register to an output pin and 50 ps from an input pin to a register. The longest particle bus, about 150 um with repeaters, takes about 120 ps of the top's 190.
+
 Timing grade
 ------------
 
