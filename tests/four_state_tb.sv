@@ -25,8 +25,16 @@ module four_state_tb;
 
   // DESIGN
   // Every input holds a known idle value from time zero. Everything inside starts at X.
-  logic         rst_n = 1'b0;
-  logic         axi_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         axi_rst_n = 1'b1;
+
+  // Both resets fall just after time zero, ahead of the first clock edge, so that the
+  // synchronizers' asynchronous clears see an edge from whatever state the design starts in.
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+  end
   logic         in_ready;
   logic         out_valid;
   logic [255:0] out_data;

@@ -22,8 +22,16 @@ module latency_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // DESIGN
-  logic         rst_n = 1'b0;
-  logic         axi_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         axi_rst_n = 1'b1;
+
+  // Both resets fall just after time zero, ahead of the first clock edge, so that the
+  // synchronizers' asynchronous clears see an edge from whatever state the design starts in.
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+  end
   logic         in_valid = 1'b0;
   logic         in_ready;
   logic [127:0] in_data = '0;
