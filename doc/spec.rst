@@ -158,7 +158,7 @@ From a transfer on the ``in_`` port to the first bank write of that particle, wi
    * - total
      - 16
 
-The rated throughput is min(1, 4 ``COLUMNS`` / 27) particles a cycle, 1.0 at 9. A tile change costs the drain of the first 72 beats before the next tile's deposits start, about 80 cycles when the ghost unit keeps up with the drain. At 8 particles per interior cell (11,200 particles a tile) that is 0.7%, so the sustained rate is about 0.993. At one particle per cell it is about 0.95.
+The rated throughput is min(1, 4 ``COLUMNS`` / 27) particles a cycle, 1.0 at 9. A tile change costs the drain of the first 72 beats before the next tile's deposits start, about 80 cycles when the ghost unit keeps up with the drain. At 8 particles per interior cell (11,200 particles a tile) that is 0.7%, so the sustained rate is about 0.993. At one particle per cell the same cost would give about 0.95, but there the ghost unit sets the pace: a tile brings up to 1,700 ghost values, the banks take four a cycle, and a full store holds the drain while no scatter record may leave an open tile record (design review R14).
 
 Clocks and resets
 -----------------
