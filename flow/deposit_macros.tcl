@@ -7,7 +7,7 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 # BANK ORIENTATION
-# The master's signal pins tell which of its edges carries them. A column facing west
+# The master's signal pins tell which of its edges carries them. A bank facing west
 # shows that edge to the west.
 set master [[ord::get_db] findMaster $regfile_master]
 set bank_width [expr {double([$master getWidth]) / $dbu}]
@@ -20,31 +20,47 @@ foreach mterm [$master getMTerms] {
 set pins_on_west [expr {[tcl::mathfunc::max {*}$pin_edge_x] < [$master getWidth] / 2}]
 set orient_facing [expr {$pins_on_west ? {west R0 east MY} : {west MY east R0}}]
 
-# BANK COLUMNS
-# Columns are laid from the east core edge westwards. A channel of rows opens only where
-# two pin edges face each other.
-set facings {}
-set facing $bank_facing
-foreach column $bank_columns {
-    lappend facings $facing
-    set facing [expr {$facing eq "west" ? "east" : "west"}]
-}
-set column_left {}
-set right $core_right
-for {set i [expr {[llength $bank_columns] - 1}]} {$i >= 0} {incr i -1} {
-    set left [expr {$right - $bank_width}]
-    set column_left [linsert $column_left 0 $left]
-    if {$i > 0 && [lindex $facings $i] eq "west" && [lindex $facings $i-1] eq "east"} {
-        set right [expr {$left - $bank_channel}]
-    } else {
-        set right $left
+# BANK ROWS
+# A row is read from west to east. A fixed channel keeps its width, and the width that
+# is left is shared equally by the channels marked "channel".
+set channel_min [expr {$bank_rows_min + 2 * [lindex $bank_halo 0]}]
+set slots {}
+dict for {edge items} $bank_rows {
+    set fixed 0.0
+    set shared 0
+    foreach item $items {
+        if {$item in {west east}} {
+            set fixed [expr {$fixed + $bank_width}]
+        } elseif {$item eq "channel"} {
+            incr shared
+        } else {
+            set fixed [expr {$fixed + $item}]
+        }
+    }
+    set share [expr {$shared ? ($core_right - $core_left - $fixed) / $shared : 0.0}]
+    set x $core_left
+    foreach item $items {
+        if {$item in {west east}} {
+            set left [expr {round($x * 1000) / 1000.0}]
+            lappend slots [list $left $edge $item]
+            set x [expr {$left + $bank_width}]
+            continue
+        }
+        set width [expr {$item eq "channel" ? $share : $item}]
+        if {$width < $channel_min - 0.01} {
+            error "bank row $edge: a channel of [format %.2f $width] um is under $channel_min um"
+        }
+        set x [expr {$x + $width}]
+    }
+    if {$x > $core_right + 0.01} {
+        error "bank row $edge is [format %.2f [expr {$x - $core_left}]] um wide, the core [format %.2f [expr {$core_right - $core_left}]] um"
     }
 }
 
 # PLACE BANKS
-# Banks fill the columns west to east, each from its anchoring edge inwards. Banks that
-# take the same column products (the same inner generate index, x) go to neighbouring
-# slots, so the sort key is the name's last index first.
+# Banks that take the same column products (the same inner generate index, x) go to
+# neighbouring slots, so banks are sorted by the name's last index first and slots by
+# their place from west to east.
 set keyed {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $regfile_master} continue
@@ -52,23 +68,18 @@ foreach inst [$block getInsts] {
     lappend keyed [list [lreverse $indices] $inst]
 }
 set banks [lmap item [lsort -index 0 -dictionary $keyed] { lindex $item 1 }]
-set slot 0
-foreach column $bank_columns left $column_left facing $facings {
-    lassign $column count anchor
-    for {set k 0} {$k < $count} {incr k} {
-        set inst [lindex $banks $slot]
-        incr slot
-        # place_macro moves a macro up onto the 48 nm tracks of its pin layer, so a bank
-        # flush with the north edge starts on the track below.
-        if {$anchor eq "north"} {
-            set y [expr {floor(($core_top - ($k + 1) * $bank_height) / 0.048) * 0.048}]
-        } else {
-            set y [expr {$core_bottom + $k * $bank_height}]
-        }
-        place_macro -macro_name [$inst getName] -location [list $left $y] -orientation [dict get $orient_facing $facing]
-        $inst setPlacementStatus LOCKED
-    }
+if {[llength $slots] != [llength $banks]} {
+    error "bank rows hold [llength $slots] banks, the netlist has [llength $banks]"
 }
-if {$slot != [llength $banks]} {
-    error "bank columns hold $slot banks, the netlist has [llength $banks]"
+foreach slot [lsort -real -index 0 $slots] inst $banks {
+    lassign $slot left edge facing
+    # place_macro moves a macro up onto the 48 nm tracks of its pin layer, so a bank
+    # flush with the north edge starts on the track below.
+    if {$edge eq "north"} {
+        set y [expr {floor(($core_top - $bank_height) / 0.048) * 0.048}]
+    } else {
+        set y $core_bottom
+    }
+    place_macro -macro_name [$inst getName] -location [list $left $y] -orientation [dict get $orient_facing $facing]
+    $inst setPlacementStatus LOCKED
 }

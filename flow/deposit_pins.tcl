@@ -10,14 +10,17 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 # DRAIN CHAIN
 # Each drain_in pin on the west edge has its drain_out twin on the east edge at the same
-# height, so a hop between partitions is a straight wire. They fill the east edge above
-# the highest macro that stands against it.
+# height, so a hop between partitions is a straight wire. They fill the corridor between
+# the bank rows, where M2 and M4 are free across the whole core.
 set window_bottom [expr {double([$core yMin]) / $dbu}]
+set window_top $core_top
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box xMax] == [$core xMax]} {
+    if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
         set window_bottom [expr {max($window_bottom, double([$box yMax]) / $dbu + [lindex $bank_halo 1])}]
+    } else {
+        set window_top [expr {min($window_top, double([$box yMin]) / $dbu - [lindex $bank_halo 1])}]
     }
 }
 set pairs {{drain_in_valid drain_out_valid} {drain_in_ready drain_out_ready}}
@@ -28,11 +31,11 @@ lappend pairs {drain_in_last drain_out_last}
 
 # The pitch is the widest whole number of M4 tracks that fits the window.
 set track 0.048
-set pitch [expr {$track * floor(($core_top - $window_bottom) / ([llength $pairs] + 1) / $track)}]
+set pitch [expr {$track * floor(($window_top - $window_bottom) / ([llength $pairs] + 1) / $track)}]
 if {$pitch < 2 * $track} {
-    error "[llength $pairs] drain pins do not fit between [format %.2f $window_bottom] and [format %.2f $core_top] um"
+    error "[llength $pairs] drain pins do not fit between [format %.2f $window_bottom] and [format %.2f $window_top] um"
 }
-set y [expr {$core_top - $pitch}]
+set y [expr {$window_top - $pitch}]
 foreach pair $pairs {
     lassign $pair west east
     place_pin -pin_name $west -layer $pin_layer_edge -location [list $die_left $y] -force_to_die_boundary

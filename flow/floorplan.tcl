@@ -44,4 +44,7 @@ source flow/$design\_pdn.tcl
 save_stage 1_5_pdn
 
 source flow/scan_swap.tcl
+
+# Regions come after the scan swap, which replaces the flops.
+if {[file exists flow/$design\_regions.tcl]} { source flow/$design\_regions.tcl }
 save_stage floorplan

@@ -18,6 +18,28 @@ save_stage 2_2_scan
 source flow/checks.tcl
 write_verilog $results/gplace.v
 
+# PORT BUFFERS
+# A level that names a port buffer gets a buffer on every port. buffer_ports leaves out
+# scan_en, which the constraints hold at 0, so its buffer goes in by hand. Repair would fold
+# the port buffers into the logic behind them, so they and their port nets are kept as they are.
+if {[info exists port_buffer]} {
+    buffer_ports
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [[lindex [[$block findBTerm $scan_enable] getBPins] 0] getBBox]
+    set location [list [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}] [expr {double([$pin yMax]) / $dbu + 1.5}]]
+    insert_buffer -net $scan_enable -buffer_cell $port_buffer -location $location \
+        -buffer_name scan_en_port -net_name scan_en_port
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+}
+
 # REPAIR
 # Slew, load and fanout first, then setup against the ideal clock, then the limits again
 # for the cells that setup repair added. The functional constraints hold scan_en at 0, so
@@ -29,12 +51,36 @@ repair_design -case_ports -max_utilization $repair_utilization
 repair_timing -setup -max_utilization $repair_utilization
 repair_design -case_ports -max_utilization $repair_utilization
 
+# REGIONS
+# Cells that repair adds join no region, and the legalizer would push them out of the
+# regions' boxes. Each one that stands in a box joins that region first.
+proc adopt_region_cells {} {
+    set block [ord::get_db_block]
+    set regions [$block getRegions]
+    if {[llength $regions] == 0} return
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        foreach region $regions {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $region addInst $inst
+                    break
+                }
+            }
+            if {[$inst getRegion] ne "NULL"} break
+        }
+    }
+}
+
 # DETAILED PLACEMENT
 # Legalizing moves cells by up to ten microns, which can stretch a weak driver's wire past
 # the slew limit, so the limits are repaired once more on the legal placement.
+adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports -max_utilization $repair_utilization
+adopt_region_cells
 detailed_placement
 check_placement
 save_stage place

@@ -19,12 +19,16 @@ set pin_layer_south M5
 set south_pin_span 24.0            ;# test and reset pins, centred on the clock pin
 
 # MACROS
-# Columns of banks from west to east, each a count and the core edge that it is flush with.
-# Pin edges alternate, so two columns face each other across one channel and the others
-# stand back to back.
-set bank_columns {{2 north} {2 north} {2 north} {2 north} {1 south}}
-set bank_facing west               ;# the first column faces the rotation
-set bank_channel 16.2              ;# 14 um of rows between halos, five hold buffers an input
+# Rows of banks along the north and south core edges, read from west to east: the edge that
+# each bank's pins face, and the channels of rows between them, either a width in um or an
+# equal share of what is left. Back-to-back banks abut, and a bank at a row's end without a
+# channel is flush with the core edge. A channel of 16.2 um holds 14 um of rows between the
+# halos, about five hold buffers an input. Six banks stand along the north edge and three in
+# the south-east corner, so the south-west quarter and the corridor between the rows stay open.
+set bank_rows {
+    north {channel west east 16.2 west east 16.2 west east 16.2}
+    south {channel west east 16.2 west}
+}
 set bank_halo {1.08 0.54}
 set bank_rows_min 14.0             ;# rows beside a bank that is not flush, for their taps
 
@@ -47,6 +51,7 @@ set scan_enable scan_en
 set repair_utilization 72          ;# percent of the core, cells, taps and macros
 set place_density 0.62
 set place_seed 1
+set port_buffer BUFx4_ASAP7_75t_L  ;# ports are buffered, scan_en with this cell
 set placed_utilization_max 0.72    ;# cells, taps and macros over the core after placement
 
 # CORNERS

@@ -6,7 +6,7 @@ set threads 8
 # from the partitions' abstract.
 set core_margin 1.08
 set west_band 22.0
-set east_band 34.0
+set east_band 50.0
 set channel 10.0
 set channel_max 12.0
 set outline_ratio {1.4 1.6}        ;# width over height
@@ -55,5 +55,11 @@ set scan_enable scan_en
 
 # PLACEMENT
 set repair_utilization 94          ;# percent of the core; the partitions alone take 77%
-set place_density 0.60
-set place_seed 1
+set place_density 0.70            ;# best median over five seeds at the top
+set place_seed 2
+
+# REGIONS
+# The east units fill a region over the whole east band. The drain merge's closed-tile queue
+# is pushed from the west band and popped in the east, so it stays free, between the two.
+set east_units {u_ghost_formatter u_drain_merge}
+set east_free {u_drain_merge.entry* u_drain_merge.count* u_drain_merge.write_pointer* u_drain_merge.read_pointer*}
