@@ -124,8 +124,8 @@ Changes after the first synthesis
    * - R13
      - high
      - The top synthesized to 37,700 cells of its own against the estimate of 17,000 (the ghost unit alone is 23,700). In the planned 18 and 20 um bands the top placed at 97.8% utilization with a worst slack of -8.6 ns, and the placer spread band logic into the 10 um channels.
-     - Bands widened to 22 um (west) and 34 um (east), partitions drawn 0.80 high over wide so that the die stays near 1.5:1 (316 x 212 um), and soft blockages over the channels. No function was cut.
-     - runs 4 to 8 (*Top placement*); the floorplan check holds the outline ratio between 1.4 and 1.6
+     - Bands widened to 22 um (west) and 50 um (east), partitions drawn 0.80 high over wide so that the die stays near 1.5:1 (332 x 212 um, 1.56:1), soft blockages over the channels, and a placement region over the east band for the drain merge, ghost unit and formatter. No function was cut.
+     - runs 4 to 42 (*Top placement*, *Top placement regions*); the floorplan check holds the outline ratio between 1.4 and 1.6
    * - R14
      - high
      - The ghost store holds 512 values, and a dense tile brings 904 to 1,700, while no scatter record may leave during an open tile record. The tile record is then cut short and the drain waits for the store to empty, so at one particle per interior cell the rate is 0.80, below the review's own failing case for R1 (0.83).

@@ -184,8 +184,8 @@ Each partition is drawn at 54% starting utilization of its core, from its synthe
 - The four partitions sit in a 2 x 2 grid. The north row is placed R0 and the south row MX, so the two rows mirror about the horizontal channel.
 - Channels between partitions are 10 um wide, within the limit of 12 um. They carry the particle buses and their repeaters, and soft placement blockages keep other logic out of them.
 - The west band (22 um) holds the skid buffer and the router, with the AXI4-Lite block at its north end under the AXI pins.
-- The east band (34 um) holds the drain merge, the ghost unit with its four banks in one column, and the formatter beside the output pins.
-- The die is then about 316 x 212 um, 1.49:1.
+- The east band (50 um) holds the drain merge, the ghost unit with its four banks in one column, and the formatter beside the output pins. A placement region over the whole band keeps these units and the gates that feed only them together, so that their wide beat registers do not spread towards the west band.
+- The die is then about 332 x 212 um, 1.56:1.
 - Nothing of the top is placed over a partition. ``u_deposit0`` and ``u_deposit2`` take particles straight from the west band. The particle buses of ``u_deposit1`` and ``u_deposit3`` run east along the horizontal channel. Each drain hop crosses only the vertical channel, and two drain streams reach the east band.
 
 Inside a partition the data flows west to east: particle pins and the weight unit on the west side, the columns in the middle, then the rotation, and the nine banks with their accumulators in the east half. Bank pins face the accumulators, and each pin channel leaves room for about five hold buffers per input. Banks sit flush with the core edge or with at least 14 um of rows beside them, so every row gets taps. ``drain_in`` pins are on the west edge and ``drain_out`` pins on the east edge at matching heights. The clock pin is at the middle of the edge that faces the horizontal channel.

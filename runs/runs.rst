@@ -147,3 +147,303 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 67,371 router markers, 7,645 deck markers, 356 LVS shorts
      - 9,149
      - `Partition first full pass <05-deposit-first-full-pass.rst>`_
+   * - 13
+     - greywacke
+     - placement, run 11 on the present RTL
+     - -554.5
+     - -225.1
+     - -6.9
+     - n/a
+     - n/a
+     - 61,903
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 14
+     - greywacke
+     - placement, east band 50 um
+     - -275.2
+     - -77.2
+     - -4.9
+     - n/a
+     - n/a
+     - 63,820
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 15
+     - greywacke
+     - placement, east units region, 6 um strip free
+     - -141.3
+     - -0.41
+     - -6.7
+     - n/a
+     - n/a
+     - 63,984
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 16
+     - greywacke
+     - placement, region over the whole east band
+     - -51.8
+     - -0.11
+     - +2.4
+     - n/a
+     - n/a
+     - 64,988
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 17
+     - greywacke
+     - placement, repair cap 96%
+     - -506.9
+     - -143.1
+     - +2.2
+     - n/a
+     - n/a
+     - 66,459
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 18
+     - greywacke
+     - placement, east band 54 um
+     - -371.4
+     - -62.1
+     - -3.0
+     - n/a
+     - n/a
+     - 65,863
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 19
+     - greywacke
+     - placement, band 50 um, closed-tile queue outside the region
+     - -21.9
+     - -0.03
+     - +1.4
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 20
+     - greywacke
+     - placement, run 19 with seed 2
+     - -148.5
+     - -4.45
+     - -6.8
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 21
+     - greywacke
+     - placement, band 54 um with the queue outside, seed 1
+     - -184.7
+     - -4.72
+     - +0.4
+     - n/a
+     - n/a
+     - 65,863
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 22
+     - greywacke
+     - placement, as run 21, seed 2
+     - -271.1
+     - -6.32
+     - +4.3
+     - n/a
+     - n/a
+     - 65,863
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 23
+     - greywacke
+     - placement, band 50 um, density 0.70, seed 1
+     - -11.3
+     - -0.01
+     - +8.5
+     - n/a
+     - n/a
+     - 64,803
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 24
+     - greywacke
+     - placement, density 0.70, seed 2 (best)
+     - +10.9
+     - 0
+     - -6.7
+     - n/a
+     - n/a
+     - 64,113
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 25
+     - greywacke
+     - placement, density 0.70, seed 3
+     - -190.0
+     - -24.9
+     - +0.3
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 26
+     - greywacke
+     - placement, density 0.80, seed 1
+     - -116.7
+     - -3.97
+     - -5.6
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 27
+     - greywacke
+     - placement, density 0.80, seed 2
+     - -299.4
+     - -50.7
+     - -7.3
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 28
+     - greywacke
+     - placement, density 0.80, seed 3
+     - -160.2
+     - -3.74
+     - -3.4
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 29
+     - greywacke
+     - placement, density 0.70, larger region, seed 1
+     - -34.7
+     - -0.03
+     - +3.9
+     - n/a
+     - n/a
+     - 64,071
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 30
+     - greywacke
+     - placement, density 0.70, larger region, seed 2
+     - -276.8
+     - -0.29
+     - +1.7
+     - n/a
+     - n/a
+     - 64,998
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 31
+     - greywacke
+     - placement, density 0.70, larger region, seed 3
+     - -154.0
+     - -33.2
+     - -0.6
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 32
+     - greywacke
+     - placement, density 0.60, seed 3
+     - -162.0
+     - -5.21
+     - +1.5
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 33
+     - greywacke
+     - placement, density 0.65, seed 1
+     - -136.1
+     - -1.85
+     - -7.0
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 34
+     - greywacke
+     - placement, density 0.65, seed 2
+     - -123.4
+     - -2.23
+     - +0.2
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 35
+     - greywacke
+     - placement, density 0.65, seed 3
+     - +9.6
+     - 0
+     - -7.1
+     - n/a
+     - n/a
+     - 64,867
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 36
+     - greywacke
+     - placement, density 0.70, setup repair cap 93%, seed 1
+     - -141.4
+     - -0.57
+     - +8.7
+     - n/a
+     - n/a
+     - 64,373
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 37
+     - greywacke
+     - placement, density 0.70, setup repair cap 93%, seed 2
+     - -150.0
+     - -0.19
+     - -7.1
+     - n/a
+     - n/a
+     - 63,238
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 38
+     - greywacke
+     - placement, density 0.70, setup repair cap 93%, seed 3
+     - -43.4
+     - -0.07
+     - -0.9
+     - n/a
+     - n/a
+     - 64,327
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 39
+     - greywacke
+     - placement, density 0.70, seed 4
+     - -118.2
+     - -2.52
+     - +0.4
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 40
+     - greywacke
+     - placement, density 0.70, seed 5
+     - -8.9
+     - -0.04
+     - -7.0
+     - n/a
+     - n/a
+     - 64,973
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 41
+     - greywacke
+     - placement, density 0.60, seed 4: stopped in setup repair (RSZ-0050)
+     - 
+     - 
+     - 
+     - n/a
+     - n/a
+     - 
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 42
+     - greywacke
+     - placement, density 0.60, seed 5
+     - -91.9
+     - -1.55
+     - +2.8
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
