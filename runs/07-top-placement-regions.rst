@@ -207,3 +207,5 @@ What is left
 - Landing registers placed at the partitions' ``drain_out`` pins and duplicated select registers were not tried, because no drain merge path misses since run 16. The SLVT share is under the limit of 35% in every run since 14, so no second repair pass with SLVT held back was needed.
 - The specification's Floorplan section still gives an east band of 34 um and a die of 316 x 212 um.
 - Not run at the top: clock tree, routing, the partition's routed views, and every check after placement.
+
+Run 44. The partition's floorplan then changed (*Partition floorplan in rows*): its drain pins moved into a corridor at 35 to 64 um of its height. With the new views and the settings of run 24, the top placed at -150.1 ps and -12.4 ns, with 417 slew violations, because repair reached the utilization cap of 94% and found no room (``Room is short ... 0 um^2 for buffers``). The worst paths are the formatter's record skid buffer and the ghost unit's per-tile patch search and mirror base, fed by the working configuration in the west band. This is the state that the repository builds. The configuration paths need a register at the ghost unit's inputs, whose one-cycle delay is safe only if the configuration never changes within a frame's drain, which needs a proof or an assertion first.

@@ -447,3 +447,23 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - n/a
      - 65,074
      - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 43
+     - deposit
+     - banks in rows, corridor pins, port buffers; route and layout sign-off
+     - -57.5 (SS)
+     - 
+     - +12.0 (SS), +4.1 (FF)
+     - 292 (48% of the die)
+     - 49,896 router markers, 5,780 deck markers, 382 LVS shorts
+     - 
+     - `Partition floorplan in rows <06-deposit-floorplan-rows.rst>`_
+   * - 44
+     - greywacke
+     - placement on the views of run 43's partition, settings of run 24
+     - -150.1
+     - -12.4
+     - -6.1
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
