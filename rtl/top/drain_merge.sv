@@ -35,12 +35,16 @@ module drain_merge (
   output logic [9:0]   tile_origin_z
 );
 
-  localparam int DEPTH = 4;
-  localparam int POINTER = 2;
+  localparam int DEPTH = 8;
+  localparam int POINTER = 3;
   localparam int ENTRY = 35;
   localparam logic [8:0] LAST_BEAT = 9'd287;
 
   // CLOSED-TILE QUEUE
+  // The router that fills the queue stands in the west band and the merge that empties it in
+  // the east band, so a push lands in a register before it is written, and the room that the
+  // router sees is a register too. The room keeps two entries back: the push in the landing
+  // register and one more that the router may make before the room falls.
   logic [DEPTH-1:0][ENTRY-1:0] entry;
   logic [POINTER-1:0]          write_pointer;
   logic [POINTER-1:0]          read_pointer;
@@ -49,15 +53,30 @@ module drain_merge (
   logic                        head_valid;
   logic                        head_frame_end;
   logic                        pop;
+  logic                        landed_push;
+  logic [ENTRY-1:0]            landed_entry;
 
-  assign queue_room = count != (POINTER+1)'(DEPTH);
   assign head = entry[read_pointer];
   assign head_valid = count != '0;
   assign head_frame_end = head[34];
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= {push_frame_end, push_level, push_patch, push_origin};
+    if (!rst_n) begin
+      landed_push <= 1'b0;
+      queue_room <= 1'b0;
+    end else begin
+      landed_push <= push;
+      queue_room <= (count + (POINTER+1)'(landed_push)) <= (POINTER+1)'(DEPTH - 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_entry <= {push_frame_end, push_level, push_patch, push_origin};
+  end
+
+  always_ff @(posedge clk) begin
+    if (landed_push) begin
+      entry[write_pointer] <= landed_entry;
     end
   end
 
@@ -67,17 +86,23 @@ module drain_merge (
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
+      if (landed_push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      if (push && !pop) begin
+      if (landed_push && !pop) begin
         count <= count + 1'b1;
-      end else if (pop && !push) begin
+      end else if (pop && !landed_push) begin
         count <= count - 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(landed_push && count == (POINTER+1)'(DEPTH)));
     end
   end
 

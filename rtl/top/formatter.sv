@@ -201,12 +201,13 @@ module formatter (
   logic [255:0] beat;
   logic [255:0] tile_header;
   logic [255:0] end_header;
+  logic [31:0]  frame_number;            // frame count of the next frame-end record
   logic         out_end;
   logic [258:0] skid_out;
 
   assign tile_header = {96'd0, 23'd0, split_pending ? count : 9'd0, 22'd0, tile_origin[29:20], 22'd0, tile_origin[19:10],
                         22'd0, tile_origin[9:0], 2'd0, tile_level, tile_patch, 26'd0};
-  assign end_header = {192'd0, frame_count + 32'd1, 2'd2, 30'd0};
+  assign end_header = {192'd0, frame_number, 2'd2, 30'd0};
   assign beat = beat_accept ? (tile_data & interior) : 256'd0;
   assign push = scatter_take || open || send_end || scatter_data_sent || data_beat;
 
@@ -245,14 +246,18 @@ module formatter (
   assign end_sent = out_valid && out_ready && out_end;
 
   // FRAME COUNT
+  // The number that the next frame-end record carries is kept in a register of its own, so
+  // that no adder stands between the count and the record port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_done <= 1'b0;
       frame_count <= 32'd0;
+      frame_number <= 32'd1;
     end else begin
       frame_done <= end_sent;
       if (end_sent) begin
-        frame_count <= frame_count + 32'd1;
+        frame_count <= frame_number;
+        frame_number <= frame_number + 32'd1;
       end
     end
   end

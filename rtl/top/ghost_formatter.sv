@@ -89,6 +89,28 @@ module ghost_formatter (
 
   assign out_valid = record_valid && rst_n;
 
+  // FRAME CONFIGURATION
+  // The configuration comes from the west band and is registered here before use. It changes
+  // only between frames, while no beat waits (see the assertion below), so the ghost unit
+  // never sees the cycle of delay.
+  logic [26:0]  frame_fine_offset;
+  logic [7:0]   frame_box_enable;
+  logic [215:0] frame_box_lo;
+  logic [215:0] frame_box_hi;
+
+  always_ff @(posedge clk) begin
+    frame_fine_offset <= fine_offset;
+    frame_box_enable <= box_enable;
+    frame_box_lo <= box_lo;
+    frame_box_hi <= box_hi;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && tile_valid) begin
+      assert ({frame_fine_offset, frame_box_enable, frame_box_lo, frame_box_hi} == {fine_offset, box_enable, box_lo, box_hi});
+    end
+  end
+
   // GHOST UNIT
   ghost_unit u_ghost (
     .clk               (clk),
@@ -99,10 +121,10 @@ module ghost_formatter (
     .open_level        (tile_level),
     .open_patch        (tile_patch),
     .open_origin       (tile_origin),
-    .fine_offset       (fine_offset),
-    .box_enable        (box_enable),
-    .box_lo            (box_lo),
-    .box_hi            (box_hi),
+    .fine_offset       (frame_fine_offset),
+    .box_enable        (frame_box_enable),
+    .box_lo            (frame_box_lo),
+    .box_hi            (frame_box_hi),
     .beat_valid        (beat_accept),
     .beat_data         (tile_data),
     .beat_ready        (ghost_beat_ready),

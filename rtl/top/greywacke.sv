@@ -63,6 +63,18 @@ module greywacke (
     .reset_n_out (core_rst_n)
   );
 
+  // The east band has a synchronizer of its own on the same reset, for the drain merge, the
+  // ghost unit and the record port, so that no reset path crosses the die in one cycle. Both
+  // release on the same clock edge.
+  logic drain_rst_n;
+
+  reset_synchronizer u_drain_reset_sync (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (drain_rst_n)
+  );
+
   reset_synchronizer u_axi_reset_sync (
     .clk         (axi_clk),
     .reset_n_in  (axi_rst_n),
@@ -277,7 +289,7 @@ module greywacke (
 
   drain_merge u_drain_merge (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (drain_rst_n),
     .scan_en        (scan_en),
     .push           (queue_push),
     .push_frame_end (queue_frame_end),
@@ -310,11 +322,11 @@ module greywacke (
   logic [31:0] frame_count;
   logic        ghost_ready;
 
-  // The ghost unit takes the synchronizer's output, which asserts at once, so that none of
-  // its registers is judged before its reset has acted.
+  // The ghost unit takes a synchronizer's output, which asserts at once, so that none of its
+  // registers is judged before its reset has acted.
   ghost_formatter u_ghost_formatter (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (drain_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .tile_valid     (tile_valid),
@@ -332,7 +344,7 @@ module greywacke (
     .box_lo         (box_lo),
     .box_hi         (box_hi),
     .out_valid      (record_valid),
-    .out_ready      (out_ready & core_rst_n),
+    .out_ready      (out_ready & drain_rst_n),
     .out_data       (out_data),
     .out_first      (out_first),
     .out_last       (out_last),
@@ -341,7 +353,7 @@ module greywacke (
     .ready          (ghost_ready)
   );
 
-  assign out_valid = record_valid & core_rst_n;
+  assign out_valid = record_valid & drain_rst_n;
 
   // WORKING CONFIGURATION
   logic         commit_toggle;
