@@ -50,7 +50,7 @@ set cut_pitch_m8_m9 0.114
 # SCAN
 set scan_chains {clk {16 17 18} axi_clk {19}}
 set scan_band 10.0
-set sync_first_stages {u_core_reset_sync.first* u_axi_reset_sync.first*}
+set sync_first_stages {u_core_reset_sync.first* u_drain_reset_sync.first* u_axi_reset_sync.first*}
 set scan_enable scan_en
 
 # PLACEMENT
@@ -60,6 +60,6 @@ set place_seed 2
 
 # REGIONS
 # The east units fill a region over the whole east band. The drain merge's closed-tile queue
-# is pushed from the west band and popped in the east, so it stays free, between the two.
+# is popped there; the registers that land the router's pushes stay free, between the bands.
 set east_units {u_ghost_formatter u_drain_merge}
-set east_free {u_drain_merge.entry* u_drain_merge.count* u_drain_merge.write_pointer* u_drain_merge.read_pointer*}
+set east_free {u_drain_merge.landed_*}
