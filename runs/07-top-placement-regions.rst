@@ -209,3 +209,41 @@ What is left
 - Not run at the top: clock tree, routing, the partition's routed views, and every check after placement.
 
 Run 44. The partition's floorplan then changed (*Partition floorplan in rows*): its drain pins moved into a corridor at 35 to 64 um of its height. With the new views and the settings of run 24, the top placed at -150.1 ps and -12.4 ns, with 417 slew violations, because repair reached the utilization cap of 94% and found no room (``Room is short ... 0 um^2 for buffers``). The worst paths are the formatter's record skid buffer and the ghost unit's per-tile patch search and mirror base, fed by the working configuration in the west band. This is the state that the repository builds. The configuration paths need a register at the ghost unit's inputs, whose one-cycle delay is safe only if the configuration never changes within a frame's drain, which needs a proof or an assertion first.
+
+Runs 45 to 47. Four RTL changes removed the paths that crossed the die in one cycle, each read off the worst paths of the run before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - TNS (ns)
+     - slew violations
+     - worst path after it
+   * - 44
+     - (on the new partition views)
+     - -150.1
+     - -12.4
+     - 417
+     - ``u_formatter.frame_count[23]`` to the record skid buffer, and the working configuration into ``u_scan`` and ``mirror_base``
+   * - 45
+     - configuration registered at the ghost unit; the next frame number kept in a register
+     - -172.7
+     - -3.19
+     - 35
+     - ``u_drain_merge.count``, the closed-tile queue between router and merge
+   * - 46
+     - queue pushes land in a register and the room is a register that keeps two entries back; the queue joins the east region
+     - -116.5
+     - -12.2
+     - 1,042
+     - ``out_valid``, gated by the core reset synchronizer in the west band
+   * - 47
+     - a reset synchronizer of its own on ``rst_n`` for the drain merge, the ghost unit and the record port
+     - +25.2
+     - 0
+     - 6
+     - 
+
+The registered configuration is one cycle late at the ghost unit. It changes only between frames, when the ghost unit has sent its frame-end record and no beat waits, and an assertion in ``ghost_formatter`` checks on every beat that the registered copy equals the input. The bench passes 10 of 11 runs as before (``sparse`` still fails on its rate), and the four-state and latency checks pass. Run 47 is the state that the repository builds: SLVT is 8.6% of the placed cells, and the floorplan check passes. Setup results at the top still move with the placement seed (run 24), so run 47's margin of 25 ps is not a promise for the next change.

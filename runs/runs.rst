@@ -467,3 +467,33 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - n/a
      - 65,074
      - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 45
+     - greywacke
+     - placement, configuration registered at the ghost unit, frame number in a register
+     - -172.7
+     - -3.19
+     - -7.2
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 46
+     - greywacke
+     - placement, closed-tile queue through a landing register, queue in the east region
+     - -116.5
+     - -12.2
+     - -7.1
+     - n/a
+     - n/a
+     - 65,074
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 47
+     - greywacke
+     - placement, reset synchronizer of its own for the east band
+     - +25.2
+     - 0
+     - -5.0
+     - n/a
+     - n/a
+     - 64,134
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
