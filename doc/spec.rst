@@ -188,7 +188,7 @@ Each partition is drawn at 54% starting utilization of its core, from its synthe
 - The die is then about 332 x 212 um, 1.56:1.
 - Nothing of the top is placed over a partition. ``u_deposit0`` and ``u_deposit2`` take particles straight from the west band. The particle buses of ``u_deposit1`` and ``u_deposit3`` run east along the horizontal channel. Each drain hop crosses only the vertical channel, and two drain streams reach the east band.
 
-Inside a partition the data flows west to east: particle pins and the weight unit on the west side, the columns in the middle, then the rotation, and the nine banks with their accumulators in the east half. Bank pins face the accumulators, and each pin channel leaves room for about five hold buffers per input. Banks sit flush with the core edge or with at least 14 um of rows beside them, so every row gets taps. ``drain_in`` pins are on the west edge and ``drain_out`` pins on the east edge at matching heights. The clock pin is at the middle of the edge that faces the horizontal channel.
+Inside a partition the data flows west to east along a corridor of rows that crosses the whole core between the banks: particle pins and the weight unit on the west side, then the columns, the rotation and the drain. Six banks stand along the north edge and three in the south-east corner, in back-to-back pairs whose pin edges face channels of rows with their accumulators. A first floorplan with the banks in columns across the middle of the core left the west-to-east traffic too few tracks (*Partition first full pass*). Each pin channel leaves room for about five hold buffers per input. Banks sit flush with the core edge or with at least 14 um of rows beside them, so every row gets taps. ``drain_in`` pins are on the west edge and ``drain_out`` pins on the east edge at matching heights, both in the corridor. The clock pin is at the middle of the edge that faces the horizontal channel.
 
 Clock and power
 ---------------
