@@ -37,6 +37,16 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 
      - 38,413
      - `First synthesis <01-first-synthesis.rst>`_
+   * - 1
+     - both
+     - bench: eleven runs on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `First bench runs <04-bench-first-runs.rst>`_
    * - 2
      - deposit
      - placement, core 0.74 high
