@@ -8,8 +8,27 @@ puts -nonewline $sdc_messages
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PARTIAL BLOCKAGES
+# A partial blockage caps the share of its box, in percent, that global placement fills.
+# The legalizer and the placement check read it as a hard blockage over the taps, so it is
+# removed again once the cells are spread.
+set partial_blockages {}
+if {[info exists place_blockages]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {box density} $place_blockages {
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $blockage setMaxDensity $density
+        lappend partial_blockages $blockage
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach blockage $partial_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 save_stage 2_1_global
 
 # SCAN CHAINS

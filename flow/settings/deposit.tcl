@@ -52,6 +52,13 @@ set repair_utilization 72          ;# percent of the core, cells, taps and macro
 set place_density 0.62
 set place_seed 1
 set port_buffer BUFx4_ASAP7_75t_L  ;# ports are buffered, scan_en with this cell
+# Partial blockages thin out the corridor, where every route from west to east passes, and
+# most of all between the south-east pair and the third north pair. Each box in um is
+# followed by the percent of it that global placement may fill.
+set place_blockages {
+    {40 34 76 65} 60
+    {76 34 108 65} 40
+}
 set placed_utilization_max 0.72    ;# cells, taps and macros over the core after placement
 
 # CORNERS
