@@ -183,3 +183,103 @@ Open and unchecked
 - The drain and particle pins moved, so the top's placement and its drain hops must be redone on the new abstract. Neither the abstract nor the top was rebuilt in this run.
 - The clock gate of the drain input buffer needs its enable timed against its own early clock, or a register in front of it.
 - DRC ran on 36 of the die's 130 windows, LVS traces metal to the cells' pins and extracts no device, and the register file is a black box with a typical view only.
+
+Thinning the corridor
+---------------------
+
+Every gcell edge that global routing left short was horizontal, and all but a few lay at x 80 to 100 um and y 30 to 70 um. There the south-east pair and the third north pair close M1 to M4 below and above the corridor, so all that runs from west to east has 29 um of rows on M2 and M4, or M6 over the banks. Global placement had filled the corridor as evenly as the rest of the core (59% against the target of 62%), and the clock tree, hold buffers and repair on global routes then brought its rows to 75 to 89%. Those cells take the lower layers that the through routes need, which the global router does not count.
+
+Global placement now sees two partial blockages between y 34 and 65 um: it may fill 60% of x 40 to 76 um and 40% of x 76 to 108 um. The cells that leave go to the south-west quarter and the rows beside the north banks. The blockages are removed right after global placement, because the legalizer and the placement check read them as hard blockages over the taps. Nothing else in the flow changed, and the top's settings do not name any blockage.
+
+Each variant was judged first by global routing from its own clock tree, before and after repair on global routes. The figures are the gcell edges left short, the tracks asked for beyond 115% of what detailed routing can fill, and the utilization after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - before repair
+     - after repair
+     - utilization
+     - buffers from repair (slew, setup, hold)
+   * - run 43 (as committed)
+     - 296 edges, 29,250 tracks
+     - 408 edges, 51,495 tracks
+     - 73.6%
+     - 3,425, 0, 1,134
+   * - layer adjustments M2 0.3, M3 0.2, M4 to M6 0.1
+     - 332 edges, 28,791 tracks
+     - 9,152 edges, 64,349 tracks
+     - 78.2%
+     - 6,544, 4,605, 2,376
+   * - repair on global routes capped at 73%
+     - 296 edges, 29,250 tracks
+     - stopped (RSZ-0050) during hold repair
+     - 73%
+     - 3,425, 1,847, 50
+   * - one partial blockage at 60%, x 40 to 110 um
+     - 365 edges, 25,596 tracks
+     - 488 edges, 52,307 tracks
+     - 75.0%
+     - 3,440, 2,349, 1,482
+   * - one partial blockage at 40%, x 76 to 108 um
+     - 8 edges, 19,911 tracks
+     - 148 edges, 54,500 tracks
+     - 74.9%
+     - 3,797, 1,742, 951
+   * - 60% at x 40 to 76 um and 40% at x 76 to 108 um (chosen)
+     - 53 edges, 14,333 tracks
+     - 91 edges, 39,410 tracks
+     - 73.9%
+     - 3,185, 133, 656
+
+The layer adjustments made global routing take longer ways, and setup at global route fell to -267 ps, so repair filled the rows with 13,000 cells. The cap on repair is reached by slew repair alone, and hold repair then stops with an error. A global route without any repair gave 49,674 router violations at the end of the router's first start, against 59,907 with it, so the buffers are not the main cause. The single blockage at 40% reached 52,810 violations and was still falling when it was stopped for the chosen variant.
+
+The chosen variant went through ``deposit-route``, the floorplan check (which passes, at 68.7% after placement) and the layout checks of sign-off (``--only routing,drc,lvs,slack,clocks,electrical,ir``). Detailed routing stops at 25,348 violations, against 67,280::
+
+    Violations left: 4189 Short on M6, 3860 Lef58EolKeepOut on M4, 2126 Lef58EolKeepOut on M2,
+    1561 Lef58SpacingEndOfLine on M4, 1277 Cut Spacing on V5, ...
+      115 at ( 80.63 69.06 ) - ( 82.07 70.49 ): more nets than tracks
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 43
+     - partial blockages
+   * - global route before repair
+     - 296 edges short, up to 157%
+     - 53 edges short, up to 143%
+   * - global route after repair
+     - 408 edges short, up to 159%
+     - 91 edges short, up to 154%
+   * - router violations
+     - 67,280
+     - 25,348
+   * - router markers at sign-off
+     - 49,896 in 32 rules, 22,191 shorts
+     - 29,886 in 32 rules, 6,575 shorts
+   * - drc (36 of 130 windows)
+     - 5,780 markers
+     - 2,633 markers (M4.S.2 1,218, M5.S.2 538, V5.S.1-2-3 480)
+   * - lvs
+     - 382 shorts, no open
+     - 565 shorts, 1 open
+   * - setup WNS, SS / TT / FF (ps)
+     - -57.5 (7 endpoints) / +49.6 / +109.1
+     - -85.1 (41 endpoints) / +37.0 / +98.9
+   * - hold WNS, SS / TT / FF (ps)
+     - +12.0 / +7.8 / +4.1
+     - +8.9 / +4.9 / -1.8 (2 endpoints)
+   * - clock slew at TT
+     - 54.9 ps (7 pins)
+     - 51.8 ps (4 pins)
+   * - data slew at SS
+     - 820 pins over, worst 501 ps
+     - 834 pins over, worst 461 ps
+   * - IR drop, VDD / VSS
+     - 0.916% / 0.688%
+     - 0.821% / under 0.5%
+
+The route is still unfinished. What is left lies mostly at the foot of the channel between the second and third north pairs (x 79 to 85 um, y 67 to 72 um), where the cells that left the corridor now stand. A third partial blockage there (50% over x 72 to 89 um, y 65 to 76 um) made global routing worse (176 edges short after repair, 75.3%) and was not kept.
+
+Timing lost by the move. The drain ports and the paths from the drain input to the drain output registers now run round the thinned corridor through chains of slew buffers, and setup at SS misses by 85.1 ps on 41 endpoints (drain_out_ready by 78.4 ps). Two scan shift paths between the drain skid registers miss hold at FF by 1.8 ps. The LVS count of shorts rose while the router's own shorts fell to a third: the remaining shorts join more distinct nets. Each of these items is in ``signoff/pending`` with its new figure. The flow's repair on extracted wires, the top's placement on the new abstract and a whole sign-off were not run.

@@ -247,3 +247,5 @@ Runs 45 to 47. Four RTL changes removed the paths that crossed the die in one cy
      - 
 
 The registered configuration is one cycle late at the ghost unit. It changes only between frames, when the ghost unit has sent its frame-end record and no beat waits, and an assertion in ``ghost_formatter`` checks on every beat that the registered copy equals the input. The bench passes 10 of 11 runs as before (``sparse`` still fails on its rate), and the four-state and latency checks pass. Run 47 is the state that the repository builds: SLVT is 8.6% of the placed cells, and the floorplan check passes. Setup results at the top still move with the placement seed (run 24), so run 47's margin of 25 ps is not a promise for the next change.
+
+Run 49. The partition's placement then changed again (partial blockages over its corridor, *Partition floorplan in rows*), with its pins where they were. On the new views and the settings of run 47 the top placed at -112.1 ps and -10.5 ns with 16 slew violations, which shows how little of run 47's margin is the design's own. This is the state that the repository builds. The next runs at the top should be judged over several seeds before a setting is kept, and repair needs more room than 93% of the core leaves.

@@ -507,3 +507,23 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - n/a
      - 64,134
      - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 48
+     - deposit
+     - partial placement blockages over the corridor; route and layout sign-off
+     - -85.1 (SS)
+     - 
+     - +8.9 (SS), -1.8 (FF)
+     - 91 edges (47% of the die)
+     - 29,886 router markers, 2,633 deck markers, 565 LVS shorts
+     - 
+     - `Partition floorplan in rows <06-deposit-floorplan-rows.rst>`_
+   * - 49
+     - greywacke
+     - placement on the views of run 48's partition, settings of run 47
+     - -112.1
+     - -10.5
+     - +5.5
+     - n/a
+     - n/a
+     - 64,344
+     - `Top placement with an east band region <07-top-placement-regions.rst>`_
