@@ -4,7 +4,7 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
 PASS_CELLS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(INV|CKINV)")
 SCAN_FLOPS = re.compile(r"^SDF[HL]")
 LOG_LINE = re.compile(r"^scan: chain (\d+) on (\S+), (\d+) flops")
 
