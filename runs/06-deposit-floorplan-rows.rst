@@ -283,3 +283,5 @@ The chosen variant went through ``deposit-route``, the floorplan check (which pa
 The route is still unfinished. What is left lies mostly at the foot of the channel between the second and third north pairs (x 79 to 85 um, y 67 to 72 um), where the cells that left the corridor now stand. A third partial blockage there (50% over x 72 to 89 um, y 65 to 76 um) made global routing worse (176 edges short after repair, 75.3%) and was not kept.
 
 Timing lost by the move. The drain ports and the paths from the drain input to the drain output registers now run round the thinned corridor through chains of slew buffers, and setup at SS misses by 85.1 ps on 41 endpoints (drain_out_ready by 78.4 ps). Two scan shift paths between the drain skid registers miss hold at FF by 1.8 ps. The LVS count of shorts rose while the router's own shorts fell to a third: the remaining shorts join more distinct nets. Each of these items is in ``signoff/pending`` with its new figure. The flow's repair on extracted wires, the top's placement on the new abstract and a whole sign-off were not run.
+
+The scan shift check then failed on this placement: ``SCAN FAIL: chain 2 of deposit stops after 197 flops, at net _00680_``. Repair had put a ``CKINVDCx16`` clock inverter on the chain, which the check's trace did not count as an inverter. With that fixed in the trace, all four chains shift again, and the cut chain of ``tests/cases/scan_chain_cut.sed`` still fails.
