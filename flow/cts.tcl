@@ -25,7 +25,9 @@ report_corners $results/cts_tree.txt
 
 # REPAIR
 repair_design -case_ports -max_utilization $tree_repair_utilization
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $tree_repair_utilization
+# Setup repair changes only the cells of failing paths: a full repair rebuilt cones of logic
+# for five failing endpoints and added 5% to the partition's area.
+repair_timing -few_cells -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $tree_repair_utilization
 repair_design -case_ports -max_utilization $tree_repair_utilization
 detailed_placement
 check_placement
@@ -48,6 +50,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
     if {$leaf} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $clock_layers [get_nets [$net getName]]
     incr trunks
 }
 puts "cts: $trunks trunk nets on $clock_layers"

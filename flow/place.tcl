@@ -25,7 +25,10 @@ if {[info exists place_blockages]} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# The placer's own buffering and sizing on the way put about 10,000 inverters on the
+# partition's short nets, which the repair after placement does not need, so the netlist is
+# left to that repair. Cells swell where global routes crowd.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 foreach blockage $partial_blockages {
     odb::dbBlockage_destroy $blockage
 }

@@ -19,7 +19,9 @@ report_corners $results/route_global.txt
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -case_ports -max_utilization $tree_repair_utilization
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $tree_repair_utilization
+# Setup repair changes only the cells of failing paths: a full repair rebuilt cones of logic
+# for five failing endpoints and added 5% to the partition's area.
+repair_timing -few_cells -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $tree_repair_utilization
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $results/route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -49,6 +51,7 @@ write_verilog $results/final.v
 
 # REPORTS
 extract_parasitics -for_timing
+write_spef $results/final.spef
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $results/route_timing.txt
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $results/route_timing.txt
 file delete $results/route_summary.txt
