@@ -136,38 +136,53 @@ KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # The register file has no layout in the kit and stays a black box in the GDS.
 GDS_ALLOW_EMPTY := fake.*
 
-.PHONY: deposit-cts deposit-route deposit-gds
-deposit-cts: $(BUILD)/deposit/cts.odb
-deposit-route: $(BUILD)/deposit/final.odb
-deposit-gds: $(BUILD)/deposit/final.gds
+# Each level's clock tree and routing read the views of its blocks at every corner. The top
+# reads the routed partition's views and merges its GDS.
+deposit_LAYOUT_LIBS :=
+deposit_LAYOUT_LEFS :=
+deposit_GDS_BLOCKS :=
+greywacke_LAYOUT_LIBS := $(BUILD)/deposit/routed/deposit_ss.lib
+greywacke_LAYOUT_LEFS := $(BUILD)/deposit/deposit.lef
+greywacke_GDS_BLOCKS := $(BUILD)/deposit/final.gds
 
-$(BUILD)/deposit/cts.hash: $(BUILD)/deposit/place.odb FORCE
-	$(call stamp,$@,$(BUILD)/deposit/place.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/deposit.tcl flow/cts.tcl \
-		$(REGFILE_LIB),$(PNR_VERSION))
+define layout_rules
+.PHONY: $1-cts $1-route $1-gds
+$1-cts: $(BUILD)/$1/cts.odb
+$1-route: $(BUILD)/$1/final.odb
+$1-gds: $(BUILD)/$1/final.gds
 
-$(BUILD)/deposit/cts.odb: $(BUILD)/deposit/cts.hash
-	LEVEL=deposit RESULTS=$(BUILD)/deposit PLACED=$(BUILD)/deposit/place.odb SDC=$(deposit_SDC) BLOCK_LIBS= BLOCK_LEFS= \
-	$(PNR_RUN) flow/cts.tcl > $(BUILD)/deposit/cts.log 2>&1 || { tail -20 $(BUILD)/deposit/cts.log; exit 1; }
-	@cat $(BUILD)/deposit/cts_summary.txt
+$(BUILD)/$1/cts.hash: $(BUILD)/$1/place.odb $$($1_LAYOUT_LIBS) FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/place.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/$1.tcl flow/cts.tcl \
+		$(REGFILE_LIB) $$($1_LAYOUT_LIBS) $$(subst _ss.lib,_ff.lib,$$($1_LAYOUT_LIBS)),$(PNR_VERSION))
 
-$(BUILD)/deposit/route.hash: $(BUILD)/deposit/cts.odb FORCE
-	$(call stamp,$@,$(BUILD)/deposit/cts.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/deposit.tcl flow/route.tcl \
-		$(REGFILE_LIB),$(PNR_VERSION))
+$(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.hash
+	LEVEL=$1 RESULTS=$(BUILD)/$1 PLACED=$(BUILD)/$1/place.odb SDC=$$($1_SDC) \
+	BLOCK_LIBS="$$($1_LAYOUT_LIBS)" BLOCK_LEFS="$$($1_LAYOUT_LEFS)" \
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/$1/cts.log 2>&1 || { tail -20 $(BUILD)/$1/cts.log; exit 1; }
+	@cat $(BUILD)/$1/cts_summary.txt
 
-$(BUILD)/deposit/final.odb: $(BUILD)/deposit/route.hash
-	LEVEL=deposit RESULTS=$(BUILD)/deposit CLOCKED=$(BUILD)/deposit/cts.odb SDC=$(deposit_SDC) BLOCK_LIBS= BLOCK_LEFS= \
-	$(PNR_RUN) flow/route.tcl > $(BUILD)/deposit/route.log 2>&1 || { tail -20 $(BUILD)/deposit/route.log; exit 1; }
-	@cat $(BUILD)/deposit/route_summary.txt
+$(BUILD)/$1/route.hash: $(BUILD)/$1/cts.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/cts.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/$1.tcl flow/route.tcl \
+		$(REGFILE_LIB) $$($1_LAYOUT_LIBS) $$(subst _ss.lib,_ff.lib,$$($1_LAYOUT_LIBS)),$(PNR_VERSION))
 
-$(BUILD)/deposit/final.def: $(BUILD)/deposit/final.odb
+$(BUILD)/$1/final.odb: $(BUILD)/$1/route.hash
+	LEVEL=$1 RESULTS=$(BUILD)/$1 CLOCKED=$(BUILD)/$1/cts.odb SDC=$$($1_SDC) \
+	BLOCK_LIBS="$$($1_LAYOUT_LIBS)" BLOCK_LEFS="$$($1_LAYOUT_LEFS)" \
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/$1/route.log 2>&1 || { tail -20 $(BUILD)/$1/route.log; exit 1; }
+	@cat $(BUILD)/$1/route_summary.txt
 
-$(BUILD)/deposit/gds.hash: $(BUILD)/deposit/final.odb FORCE
-	$(call stamp,$@,$(BUILD)/deposit/final.def flow/gds.py $(KIT_LEFS) $(KIT_GDS),$(STREAM_VERSION) $(GDS_ALLOW_EMPTY))
+$(BUILD)/$1/final.def: $(BUILD)/$1/final.odb
 
-$(BUILD)/deposit/final.gds: $(BUILD)/deposit/gds.hash
-	PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) flow/gds.py -rd def_file=$(BUILD)/deposit/final.def -rd gds_file=$@ \
-		-rd top=deposit -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-		> $(BUILD)/deposit/gds.log 2>&1 || { tail -20 $(BUILD)/deposit/gds.log; exit 1; }
+$(BUILD)/$1/gds.hash: $(BUILD)/$1/final.odb $$($1_GDS_BLOCKS) FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/final.def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $$($1_LAYOUT_LEFS) $$($1_GDS_BLOCKS),$(STREAM_VERSION) $(GDS_ALLOW_EMPTY))
+
+$(BUILD)/$1/final.gds: $(BUILD)/$1/gds.hash
+	PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) flow/gds.py -rd def_file=$(BUILD)/$1/final.def -rd gds_file=$$@ \
+		-rd top=$1 -rd lefs="$(KIT_LEFS) $$($1_LAYOUT_LEFS)" -rd cells="$(KIT_GDS) $$($1_GDS_BLOCKS)" \
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		> $(BUILD)/$1/gds.log 2>&1 || { tail -20 $(BUILD)/$1/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
 # ROUTED PARTITION VIEWS
 # The same views from the routed partition, with its clock tree and extracted wires, beside
@@ -213,13 +228,13 @@ ci: tools-check ci-function ci-flow ci-early ci-own
 
 ci-function:
 	$(SIGNOFF) run signoff/deposit.toml --only lock,design,bench -j 4 --out $(CI)/deposit-function
-	$(SIGNOFF) run signoff/greywacke.toml --only lock,design,bench -j 4 --out $(CI)/greywacke-function
+	$(SIGNOFF) run signoff/greywacke.toml --only lock,design,bench -D deposit_views=$(BUILD)/deposit -j 4 --out $(CI)/greywacke-function
 
 ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywacke-synth
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/deposit.toml --early $(BUILD)/deposit/place.def -j 4 --out $(CI)/deposit-early
-	$(SIGNOFF) run signoff/greywacke.toml --early $(BUILD)/greywacke/synth.v -j 4 --out $(CI)/greywacke-early
+	$(SIGNOFF) run signoff/greywacke.toml --early $(BUILD)/greywacke/synth.v -D deposit_views=$(BUILD)/deposit -j 4 --out $(CI)/greywacke-early
 
 # The project's own short checks: four-state start, latency, and scan shift on the placed partition.
 ci-own: ci-flow
@@ -247,3 +262,51 @@ $(LATENCY_DIR)/obj/latency: $(LATENCY_SOURCES)
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 		-j 4 --threads 1 --top-module latency_tb -Mdir $(LATENCY_DIR)/obj -o latency $(LATENCY_SOURCES) \
 		> $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+
+# FLAT TIMING
+# The top's routed netlist with each partition's routed netlist and parasitics in place of its
+# timing view, one corner a session, in functional mode.
+FLAT_DIR := $(BUILD)/checks/flat
+FLAT_CORNERS := SS FF
+
+.PHONY: flat-timing
+flat-timing: $(BUILD)/greywacke/final.odb $(BUILD)/deposit/final.odb
+	@mkdir -p $(FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do \
+		CORNER=$$corner REPORT=$(FLAT_DIR)/flat_$$corner.txt SDC=$(greywacke_SDC) \
+		TOP_NETLIST=$(BUILD)/greywacke/final.v TOP_SPEF=$(BUILD)/greywacke/final.spef \
+		BLOCK_NETLIST=$(BUILD)/deposit/final.v BLOCK_SPEF=$(BUILD)/deposit/final.spef \
+		$(PNR_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/flat_$$corner.log 2>&1 \
+			|| { tail -20 $(FLAT_DIR)/flat_$$corner.log; echo "FLAT TIMING FAIL: $$corner did not run"; exit 1; }; \
+		grep -h "worst slack\|^tns" $(FLAT_DIR)/flat_$$corner.txt | sed "s/^/$$corner /"; \
+	done
+
+# CLOCK LAYERS
+# Every clock net upstream of the leaf buffers stays on its level's clock layers, apart from
+# the wire that reaches its pins.
+.PHONY: clock-layers
+clock-layers: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
+	python3 scripts/clock_layers.py $(BUILD)/deposit/final.def --layers M5-M6
+	python3 scripts/clock_layers.py $(BUILD)/greywacke/final.def --layers M6-M7
+
+# SLVT SHARE AND UTILIZATION
+.PHONY: layout-figures
+layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
+	python3 scripts/layout_figures.py $(BUILD)/deposit/final.def
+	python3 scripts/layout_figures.py $(BUILD)/greywacke/final.def --lef $(BUILD)/deposit/deposit.lef
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the partition and then on the
+# top, and the project's own checks. The IR split reads both sign-off reports.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: signoff own-checks
+signoff: deposit-gds deposit-abstract-routed greywacke-gds
+	@status=0; \
+	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit || status=1; \
+	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: fourstate latency deposit-scan greywacke-scan flat-timing clock-layers layout-figures
+	python3 scripts/ir_split.py $(SIGNOFF_DIR)/deposit/report.json $(SIGNOFF_DIR)/greywacke/report.json

@@ -5,8 +5,9 @@ patience = 4
 
 [vars]
 platform = "$FLOW_HOME/platforms/asap7"
-# An early run before the typical view exists may name another by -D.
-deposit_typical = "build/deposit/deposit_tt.lib"
+# The routed partition's views. A run before the partition is routed, such as the early one
+# in CI, names the placed partition's folder by -D deposit_views=build/deposit.
+deposit_views = "build/deposit/routed"
 
 [files]
 synth = "build/greywacke/synth.v"
@@ -39,11 +40,12 @@ lef = "$platform/lef/fakeregfile_128x64.lef"
 lib = { slow = "$platform/lib/NLDM/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "$platform/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/common/fakeregfile_128x64_model.sv"]
 
+# Each corner's view is written in a session of its own.
 [[macro]]
 name = "deposit"
-lef = "build/deposit/deposit.lef"
+lef = "$deposit_views/deposit.lef"
 gds = "build/deposit/final.gds"
-lib = { slow = "build/deposit/deposit_ss.lib", typical = "$deposit_typical", fast = "build/deposit/deposit_ff.lib" }
+lib = { slow = "$deposit_views/deposit_ss.lib", typical = "$deposit_views/deposit_tt.lib", fast = "$deposit_views/deposit_ff.lib" }
 
 # UNREAD PORTS
 [[allow]]

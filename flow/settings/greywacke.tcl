@@ -63,3 +63,27 @@ set place_seed 2
 # is popped there; the registers that land the router's pushes stay free, between the bands.
 set east_units {u_ghost_formatter u_drain_merge}
 set east_free {u_drain_merge.landed_*}
+
+# CORNERS
+set timing_corners {SS FF}
+
+# CLOCK TREE
+# The trunk runs on M6 and M7, so estimates take M6's resistance. The tree is balanced
+# against the partitions' insertion delay, which their timing views give.
+set clock_wire_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30              ;# ps
+set clock_trunk_width 2
+
+# REPAIR FROM THE TREE ON
+set setup_margin 10                ;# ps
+set hold_margin 8                  ;# ps
+set tree_repair_utilization 97     ;# percent of the core; the partitions take 77%
+
+# ROUTING
+set route_time_limit 3600
+set fill_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
