@@ -15,13 +15,10 @@ module formatter (
 
   // ghost unit
   input  logic         ghost_ready,       // banks cleared after reset
-  input  logic         ghost_open_ok,     // no work left, store and eviction path empty
-  input  logic         ghost_beat_ready,
-  input  logic         split_request,
+  input  logic         ghost_idle,        // every beat turned into records and every record sent
+  input  logic         ring_room,         // the ghost unit can keep one more beat
+  input  logic         records_waiting,   // two scatter records are ready
   output logic         beat_accept,
-  output logic         record_open,
-  output logic         record_new,
-  output logic         record_active,
   input  logic         scatter_offer,
   input  logic [255:0] scatter_header,
   output logic         scatter_take,
@@ -39,6 +36,8 @@ module formatter (
 );
 
   localparam logic [8:0] LAST_BEAT = 9'd287;
+  localparam logic [8:0] FAST_BEATS = 9'd72;    // two z-pairs, which the next tile waits for
+  localparam logic [2:0] CUT_RECORDS = 3'd4;
 
   typedef enum logic [2:0] {
     CLEAR,
@@ -54,6 +53,7 @@ module formatter (
   logic [8:0]  count;                     // next data beat of the open record
   logic [8:0]  resume;                    // first beat taken from the stream after a split
   logic        split_pending;
+  logic [2:0]  cut_records;               // scatter records sent since the cut
   logic        end_pending;
   logic [6:0]  grid_address;
   logic [3:0]  grid_bank;
@@ -86,33 +86,37 @@ module formatter (
   end
 
   // DECISIONS
+  // Scatter records may not leave while a tile record is open, so the record is cut short
+  // once two are ready, but not in a tile's first 72 beats, which the next tile's deposits
+  // wait for. A full ring cuts at once, because the beat cannot be taken anyway.
   logic skid_room;
+  logic cut;
   logic take_beat;
   logic pad_beat;
   logic data_beat;
+  logic tile_first;
   logic open;
   logic send_end;
   logic take_end;
   logic end_sent;
 
-  assign take_beat = (state == TILE) && !split_request && ghost_beat_ready && skid_room;
+  assign cut = (state == TILE) && scatter_offer && ((records_waiting && count >= FAST_BEATS) || !ring_room);
+  assign take_beat = (state == TILE) && !cut && ring_room && skid_room;
   assign pad_beat = (state == PAD) && skid_room;
   assign beat_accept = take_beat && tile_valid;
   assign data_beat = beat_accept || pad_beat;
   assign tile_ready = rst_n && (take_beat || (state == TAKE_END));
 
-  // Scatter records go first, so the eviction path is empty before a record opens.
-  assign scatter_take = (state == IDLE) && skid_room && scatter_offer;
-  assign open = (state == IDLE) && skid_room && !scatter_offer && !end_pending && ghost_open_ok
-             && tile_valid && !tile_frame_end;
-  assign send_end = (state == IDLE) && skid_room && !scatter_offer && end_pending && ghost_open_ok;
+  // A new tile opens ahead of waiting scatter records, and a cut tile opens again after
+  // at most four of them.
+  assign tile_first = tile_valid && !tile_frame_end && !end_pending
+                   && (split_pending ? (!scatter_offer || cut_records == CUT_RECORDS) : ring_room);
+  assign open = (state == IDLE) && skid_room && tile_first;
+  assign scatter_take = (state == IDLE) && skid_room && scatter_offer && !tile_first;
+  assign send_end = (state == IDLE) && skid_room && !scatter_offer && end_pending && ghost_idle;
   assign take_end = (state == IDLE) && !scatter_offer && !end_pending && !split_pending
                  && tile_valid && tile_frame_end;
   assign scatter_data_sent = (state == SCATTER) && skid_room;
-
-  assign record_open = open;
-  assign record_new = !split_pending;
-  assign record_active = (state == TILE) || (state == PAD);
 
   // STATE
   assign stepped_bank = grid_bank + 4'd4;
@@ -123,6 +127,7 @@ module formatter (
       count <= 9'd0;
       resume <= 9'd0;
       split_pending <= 1'b0;
+      cut_records <= 3'd0;
       end_pending <= 1'b0;
       grid_address <= 7'd0;
       grid_bank <= 4'd0;
@@ -136,6 +141,9 @@ module formatter (
         IDLE: begin
           if (scatter_take) begin
             state <= SCATTER;
+            if (cut_records != CUT_RECORDS) begin
+              cut_records <= cut_records + 3'd1;
+            end
           end else if (open) begin
             state <= TILE;
             if (!split_pending) begin
@@ -156,15 +164,15 @@ module formatter (
             grid_address <= grid_address + 7'(stepped_bank > 4'd8);
             grid_bank <= (stepped_bank > 4'd8) ? stepped_bank - 4'd9 : stepped_bank;
           end
-          // Records cannot interleave, so when the ghost store is full the record is cut
-          // short by one zero beat, and the tile opens again at the waiting beat once the
-          // store has been emptied. The receiver adds both records to the tile.
+          // A cut record ends with one zero beat, and the tile opens again at the waiting
+          // beat. The receiver adds both records to the tile.
           if (beat_accept && count == LAST_BEAT) begin
             state <= IDLE;
             split_pending <= 1'b0;
-          end else if (split_request) begin
+          end else if (cut) begin
             state <= PAD;
             resume <= count;
+            cut_records <= 3'd0;
           end
         end
         PAD: begin

@@ -38,13 +38,10 @@ module ghost_formatter (
 
   logic [29:0]  tile_origin;
   logic         record_valid;
-  logic         ghost_open_ok;
-  logic         ghost_beat_ready;
-  logic         split_request;
+  logic         ghost_idle;
+  logic         ring_room;
+  logic         records_waiting;
   logic         beat_accept;
-  logic         record_open;
-  logic         record_new;
-  logic         record_active;
   logic         scatter_offer;
   logic [255:0] scatter_header;
   logic         scatter_take;
@@ -66,13 +63,10 @@ module ghost_formatter (
     .tile_patch        (tile_patch),
     .tile_origin       (tile_origin),
     .ghost_ready       (ready),
-    .ghost_open_ok     (ghost_open_ok),
-    .ghost_beat_ready  (ghost_beat_ready),
-    .split_request     (split_request),
+    .ghost_idle        (ghost_idle),
+    .ring_room         (ring_room),
+    .records_waiting   (records_waiting),
     .beat_accept       (beat_accept),
-    .record_open       (record_open),
-    .record_new        (record_new),
-    .record_active     (record_active),
     .scatter_offer     (scatter_offer),
     .scatter_header    (scatter_header),
     .scatter_take      (scatter_take),
@@ -115,22 +109,20 @@ module ghost_formatter (
   ghost_unit u_ghost (
     .clk               (clk),
     .rst_n             (rst_n),
-    .record_open       (record_open),
-    .record_new        (record_new),
-    .record_active     (record_active),
-    .open_level        (tile_level),
-    .open_patch        (tile_patch),
-    .open_origin       (tile_origin),
+    .beat_valid        (beat_accept),
+    .beat_first        (tile_beat == 9'd0),
+    .beat_data         (tile_data),
+    .beat_level        (tile_level),
+    .beat_patch        (tile_patch),
+    .beat_origin       (tile_origin),
+    .ring_room         (ring_room),
     .fine_offset       (frame_fine_offset),
     .box_enable        (frame_box_enable),
     .box_lo            (frame_box_lo),
     .box_hi            (frame_box_hi),
-    .beat_valid        (beat_accept),
-    .beat_data         (tile_data),
-    .beat_ready        (ghost_beat_ready),
     .ready             (ready),
-    .open_ok           (ghost_open_ok),
-    .split_request     (split_request),
+    .idle              (ghost_idle),
+    .records_waiting   (records_waiting),
     .scatter_offer     (scatter_offer),
     .scatter_header    (scatter_header),
     .scatter_take      (scatter_take),
