@@ -260,7 +260,8 @@ module ghost_unit (
   assign context_pop = (state == RUN && tile_done && !level) || (state == FLUSH && flush_done);
 
   // POSITION OF THE WORD
-  // Word w = 9a + b of the tile, with a = 16 slab + 4 ay + ax and b = 3 by + bx.
+  // Word w = 9a + b of the tile, with a = 16 slab + 4 ay + ax and b = 3 by + bx. The cell
+  // position and its parent are registered with the counters, out of the window's loop.
   logic [1:0] ax;
   logic [1:0] ay;
   logic [1:0] bx;
@@ -269,10 +270,19 @@ module ghost_unit (
   logic [1:0] beat_word;
   logic [3:0] lx;
   logic [3:0] ly;
+  logic [2:0] px;
+  logic [2:0] py;
+  logic       first_child;
+  logic       edge_cell;
   logic       last_word;
+  logic [1:0] next_ax;
+  logic [1:0] next_ay;
+  logic [1:0] next_bx;
+  logic [1:0] next_by;
+  logic [2:0] next_slab;
+  logic [3:0] next_lx;
+  logic [3:0] next_ly;
 
-  assign lx = {ax, 1'b0} + {2'd0, ax} + {2'd0, bx};
-  assign ly = {ay, 1'b0} + {2'd0, ay} + {2'd0, by};
   assign last_word = (slab == 3'd7) && (ay == 2'd3) && (ax == 2'd3) && (by == 2'd2) && (bx == 2'd2);
   assign tile_done = word_pop && last_word;
   assign word_pop = commit && word_done && state == RUN;
@@ -286,23 +296,45 @@ module ghost_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == START) begin
-      {ax, ay, bx, by, slab} <= '0;
-    end else if (word_pop) begin
-      bx <= (bx == 2'd2) ? 2'd0 : bx + 2'd1;
-      if (bx == 2'd2) begin
-        by <= (by == 2'd2) ? 2'd0 : by + 2'd1;
-        if (by == 2'd2) begin
-          ax <= ax + 2'd1;
-          if (ax == 2'd3) begin
-            ay <= ay + 2'd1;
-            if (ay == 2'd3) begin
-              slab <= slab + 3'd1;
-            end
+  // The advanced position is formed from the registers alone, so the late commit only
+  // selects it.
+  always_comb begin
+    {next_ax, next_ay, next_bx, next_by, next_slab} = {ax, ay, bx, by, slab};
+    next_bx = (bx == 2'd2) ? 2'd0 : bx + 2'd1;
+    if (bx == 2'd2) begin
+      next_by = (by == 2'd2) ? 2'd0 : by + 2'd1;
+      if (by == 2'd2) begin
+        next_ax = ax + 2'd1;
+        if (ax == 2'd3) begin
+          next_ay = ay + 2'd1;
+          if (ay == 2'd3) begin
+            next_slab = slab + 3'd1;
           end
         end
       end
+    end
+  end
+
+  assign next_lx = {next_ax, 1'b0} + {2'd0, next_ax} + {2'd0, next_bx};
+  assign next_ly = {next_ay, 1'b0} + {2'd0, next_ay} + {2'd0, next_by};
+
+  always_ff @(posedge clk) begin
+    if (state == START) begin
+      {ax, ay, bx, by, slab} <= '0;
+      lx <= 4'd0;
+      ly <= 4'd0;
+      px <= 3'd0;
+      py <= 3'd0;
+      first_child <= 1'b1;
+      edge_cell <= 1'b1;
+    end else if (word_pop) begin
+      {ax, ay, bx, by, slab} <= {next_ax, next_ay, next_bx, next_by, next_slab};
+      lx <= next_lx;
+      ly <= next_ly;
+      px <= 3'((next_lx + 4'd1) >> 1);
+      py <= 3'((next_ly + 4'd1) >> 1);
+      first_child <= (next_lx[0] || next_lx == 4'd0) && (next_ly[0] || next_ly == 4'd0);
+      edge_cell <= (next_lx == 4'd0) || (next_lx == 4'd11) || (next_ly == 4'd0) || (next_ly == 4'd11);
     end
   end
 
@@ -310,14 +342,12 @@ module ghost_unit (
   logic [1:0][31:0] lane_value;
   logic [1:0]       nonzero;
   logic [1:0][3:0]  lz;
-  logic             edge_cell;
   logic [1:0]       halo;
 
   assign lane_value = word;
   assign nonzero = {|word[63:32], |word[31:0]};
   assign lz[0] = {slab, 1'b0};
   assign lz[1] = {slab, 1'b1};
-  assign edge_cell = (lx == 4'd0) || (lx == 4'd11) || (ly == 4'd0) || (ly == 4'd11);
   assign halo = {edge_cell || slab == 3'd7, edge_cell || slab == 3'd0};
 
   // MIRROR PASSES
@@ -435,10 +465,7 @@ module ghost_unit (
   // is the cell at the lowest lx and ly of that parent. Both shares of a plane are sent.
   logic [1:0][6:0][31:0] window_even;
   logic [1:0][6:0][31:0] window_odd;
-  logic [2:0]  px;
-  logic [2:0]  py;
   logic        row;
-  logic        first_child;
   logic [31:0] old_even;
   logic [31:0] old_odd;
   logic [2:0]  old_py;
@@ -448,10 +475,7 @@ module ghost_unit (
   logic [2:0]  slot_px;
   logic        slot_row;
 
-  assign px = 3'((lx + 4'd1) >> 1);
-  assign py = 3'((ly + 4'd1) >> 1);
   assign row = py[0];
-  assign first_child = (lx[0] || lx == 4'd0) && (ly[0] || ly == 4'd0);
   assign slot_px = (state == FLUSH) ? flush_px : px;
   assign slot_row = (state == FLUSH) ? flush_row : row;
   assign old_even = window_even[slot_row][slot_px];
