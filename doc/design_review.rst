@@ -129,7 +129,52 @@ Changes after the first synthesis
    * - R14
      - high
      - The ghost store holds 512 values, and a dense tile brings 904 to 1,700, while no scatter record may leave during an open tile record. The tile record is then cut short and the drain waits for the store to empty, so at one particle per interior cell the rate is 0.80, below the review's own failing case for R1 (0.83).
-     - Not fixed yet. Planned: scatter records interleaved with tile records, halo and mirror values (each unique within a tile) streamed rather than stored, and parents summed within a beat before the store.
-     - ``sparse`` (fails, listed)
+     - The ghost banks hold a ring of whole drained beats, and a processor behind it sends halo cells and shell children as they come, with absolute addresses, and sums restriction in a register window. Nothing depends on the open record, so the store is never swept. Tile records are cut for scatter records once two are ready, inside a tile's first 72 beats only while no beat waits. The rate at one particle a cell is 0.9604.
+     - ``sparse`` (floor 0.93); ``workload``
+
+Ghost unit redesign
+-------------------
+
+The ring and processor of R14 change the architecture of the ghost unit, so its own hazards were worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Tiles drained back to back (short tiles, a frame end, or a held output port) fill the ring faster than the processor reads it. With the output held low the processor stops on full builders, the ring fills, and the formatter cannot take the waiting beat while its open tile record keeps the records in.
+     - The formatter takes a beat only while the ring has room. A full ring cuts the tile record at once when a record is ready. The processor stops only on a closed builder, which the outbox takes as soon as a record leaves, so the cut always lets it go on.
+     - ``order`` (shuffled frames of short tiles), ``stall`` (output held low until the input stalls)
+   * - G2
+     - high
+     - The restriction window has no reset, and after a fine tile it still holds that tile's last rows. The next fine tile would send them again, or send values from before a core reset, as parents of its own slab 0.
+     - The window is flushed after the last word of every fine tile, and the first children of rows 0 and 1 in slab 0 restart their slots without sending them.
+     - ``sparse`` (two fine tiles back to back), ``core_reset`` and ``both_reset`` (fine particles after a reset in mid-frame)
+   * - G3
+     - medium
+     - A window slot is reused for the parent two rows further on. If that parent's first child arrived before the last child of the slot's parent, a share would be sent incomplete and the rest added to the wrong parent.
+     - Rows py - 2 and py are three cell rows apart, so they fall in different 3-row blocks of the drain order, and every child of the earlier parent comes first. The first child is the one at the lowest lx and ly, which the drain order reads first.
+     - ``sparse`` and ``workload`` (every parent of four dense fine tiles compared with the model)
+   * - G4
+     - medium
+     - Cutting a tile record costs the port two beats, and a cut in the first 72 beats delays the next tile's deposits. Cutting for every record would fill the port, and never cutting there left the processor stopped for the 170 cycles that those beats take to drain (sparse 0.9285).
+     - Cuts wait for two closed records and send up to four. In the first 72 beats a cut is made only while the drain has no beat ready.
+     - ``sparse`` (0.9604), ``workload`` (0.9962)
+   * - G5
+     - low
+     - A restriction parent is sent as two shares (the odd cells of one slab and the even cells of the next), 784 values for a dense fine tile instead of 441.
+     - Accepted: the receiver adds every value, and the port has room for it (about 480 scatter beats a fine tile against 1,400 cycles). Summing the shares would need 49 more slots.
+     - ``sparse`` and ``workload`` (sums compared with the model)
+   * - G6
+     - low
+     - A coarse tile next to several patches changes the shell patch from step to step. Its bounds come from an 8-way select, and each change closes the mirror builder's record.
+     - The bounds of a new candidate are loaded in a cycle of their own. With several candidates the mirror records are short and the tile slower, which is correct and rare.
+     - none known: no bench run is known to hold a coarse tile beside two patches (not checked)
 
 Checked and found sound: the latency budget (16 of 18 cycles), the bank map (any 3 x 3 plane of a footprint hits nine banks), the centre-cell remainder, order-free wrap-around sums, the accumulate loop at SS (about 780 of 952 ps), the port budgets, pin counts on the partition and top edges, the particle buses in a 10 um channel, the clock trunk layers against the layer directions, and the derates bounding fresh and aged hold.
