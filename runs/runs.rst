@@ -527,3 +527,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - n/a
      - 64,344
      - `Top placement with an east band region <07-top-placement-regions.rst>`_
+   * - 50
+     - both
+     - bench: eleven runs on the RTL with the ghost unit redesign
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Ghost unit redesign <08-ghost-unit-redesign.rst>`_
