@@ -24,6 +24,8 @@ Cutting while no beat waits gives, for the same tile:
     GT cycle 4916 beat 72 level 1 ringstall 36 notready 726 cuts 106
     FIGURE sparse_particles_per_cycle 0.9604
 
+An outbox of one record instead of two, tried to save its 441 registers, dropped ``sparse`` to 0.8507: the processor then stands still on a closed builder for most of each tile. The outbox stays at two.
+
 The synthesis estimate first had the restriction window's add behind the position adds (-7.5 ps from ``bx`` to ``window_odd``). The cell position and its parent are now registered with the word counters, and the ghost unit's worst path is +32.5 ps in the estimate. The latest paths of the top are still the port paths that the design had before (``axi_rst_n`` to ``s_axi_arready``, -89.5 ps in the estimate, -78 ps before).
 
 Results
@@ -51,7 +53,7 @@ Results
      - 10 of 11
      - 11 of 11
 
-All eleven bench runs pass at 0.952 ns (``workload``, ``sparse``, ``order`` with seeds 1 and 2, ``bounds``, ``stall`` with seeds 1 and 2, ``registers``, ``core_reset``, ``axi_reset``, ``both_reset``), and so do the four-state check and the latency check (16 cycles). The cell counts are the synthesis tool's own (``synth_cells.txt``), both made with the flow's script on the same partition views, the earlier one from the RTL before this change.
+All eleven bench runs pass at 0.952 ns (``workload``, ``sparse``, ``order`` with seeds 1 and 2, ``bounds``, ``stall`` with seeds 1 and 2, ``registers``, ``core_reset``, ``axi_reset``, ``both_reset``), and so do the four-state check and the latency check (16 cycles). ``order`` and ``stall`` also pass with seeds 3 to 5. The cell counts are the synthesis tool's own (``synth_cells.txt``), both made with the flow's script on the same partition views, the earlier one from the RTL before this change.
 
 Not checked
 -----------
