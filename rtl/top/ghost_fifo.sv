@@ -5,6 +5,7 @@ module ghost_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -34,10 +35,24 @@ module ghost_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // Each entry has a clock gate of its own, so that holding it costs no select.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] held;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && write_pointer == 2'(index)),
+      .force_open (!rst_n),
+      .scan_en    (scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held <= push_data;
     end
+
+    assign entry[index] = held;
   end
 
   always_ff @(posedge clk) begin

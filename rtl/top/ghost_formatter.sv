@@ -2,9 +2,9 @@
 module ghost_formatter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         scan_en,           // no clock gates or synchronizers here
-  input  logic         test_mode,
+  input  logic         test_mode,         // no synchronizers here
   /* verilator lint_on UNUSEDSIGNAL */
 
   // summed drain stream of closed tiles and frame-end tokens
@@ -109,6 +109,7 @@ module ghost_formatter (
   ghost_unit u_ghost (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .beat_valid        (beat_accept),
     .beat_first        (tile_beat == 9'd0),
     .beat_data         (tile_data),

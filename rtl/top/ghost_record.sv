@@ -4,6 +4,7 @@ module ghost_record #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // items of the step
   input  logic [3:0]              key,               // level and patch of the items
@@ -58,18 +59,52 @@ module ghost_record #(
     end
   end
 
+  logic insert;
+
+  assign insert = commit && wanted && fits;
+
   always_ff @(posedge clk) begin
-    if (commit && wanted && fits) begin
+    if (insert) begin
       held_key <= key;
-      for (int lane = 0; lane < 7; lane++) begin
-        for (int item = 0; item < INPUTS; item++) begin
-          if (item_valid[item] && position[item] == 4'(lane)) begin
-            address[lane] <= item_address[item];
-            value[lane] <= item_value[item];
-          end
+    end
+  end
+
+  // Each lane has a clock gate of its own and takes the last item that lands on it.
+  for (genvar lane = 0; lane < 7; lane++) begin : g_lane
+    logic [INPUTS-1:0] lands;
+    logic              lane_clk;
+    logic [29:0]       lane_address;
+    logic [31:0]       lane_value;
+    logic [29:0]       held_address;
+    logic [31:0]       held_value;
+
+    always_comb begin
+      lane_address = item_address[0];
+      lane_value = item_value[0];
+      for (int item = 0; item < INPUTS; item++) begin
+        lands[item] = item_valid[item] && position[item] == 4'(lane);
+        if (lands[item]) begin
+          lane_address = item_address[item];
+          lane_value = item_value[item];
         end
       end
     end
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (insert && (|lands)),
+      .force_open (!rst_n),
+      .scan_en    (scan_en),
+      .gated_clk  (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      held_address <= lane_address;
+      held_value <= lane_value;
+    end
+
+    assign address[lane] = held_address;
+    assign value[lane] = held_value;
   end
 
   assign record = {held_key, count, address, value};

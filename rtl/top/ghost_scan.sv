@@ -2,6 +2,7 @@
 module ghost_scan (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [29:0]  origin,            // x 9:0, y 19:10, z 29:20
   input  logic [7:0]   box_enable,
@@ -109,10 +110,24 @@ module ghost_scan (
 
   assign busy = reading || stage_valid;
 
-  always_ff @(posedge clk) begin
-    if (found) begin
-      candidates[39*count[2:0] +: 39] <= {stage_patch, bounds};
+  // Each slot has a clock gate of its own, so that holding it costs no select.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [38:0] held;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (found && count[2:0] == 3'(slot)),
+      .force_open (!rst_n),
+      .scan_en    (scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held <= {stage_patch, bounds};
     end
+
+    assign candidates[39*slot +: 39] = held;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module ghost_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // tile beats, as the formatter takes them
   input  logic         beat_valid,
@@ -125,6 +126,7 @@ module ghost_unit (
   ) u_words (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (fetching),
     .push_data  (read_data[fetching_word]),
     .pop        (word_pop),
@@ -149,6 +151,7 @@ module ghost_unit (
   ) u_contexts (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (beat_valid && beat_first),
     .push_data  ({beat_level, beat_patch, beat_origin}),
     .pop        (context_pop),
@@ -212,6 +215,7 @@ module ghost_unit (
   ghost_scan u_scan (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (state == START && !level),
     .origin     (origin),
     .box_enable (box_enable),
@@ -318,23 +322,47 @@ module ghost_unit (
   assign next_lx = {next_ax, 1'b0} + {2'd0, next_ax} + {2'd0, next_bx};
   assign next_ly = {next_ay, 1'b0} + {2'd0, next_ay} + {2'd0, next_by};
 
+  // Parent and window slot of the next step: the advanced word, or the next slot of the
+  // flush, which starts at row 6 (window row 0) and goes on with row 5 (window row 1).
+  logic [2:0]  step_px;
+  logic [2:0]  step_py;
+  logic [13:0] slot_select;             // window slot of the step, one-hot
+
+  always_comb begin
+    step_px = 3'((next_lx + 4'd1) >> 1);
+    step_py = 3'((next_ly + 4'd1) >> 1);
+    if (state == START) begin
+      step_px = 3'd0;
+      step_py = 3'd0;
+    end else if (tile_done && level) begin
+      step_px = 3'd0;
+      step_py = 3'd6;
+    end else if (state == FLUSH) begin
+      step_px = (px == 3'd6) ? 3'd0 : px + 3'd1;
+      step_py = (px == 3'd6) ? 3'd5 : py;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == START) begin
       {ax, ay, bx, by, slab} <= '0;
       lx <= 4'd0;
       ly <= 4'd0;
-      px <= 3'd0;
-      py <= 3'd0;
       first_child <= 1'b1;
       edge_cell <= 1'b1;
     end else if (word_pop) begin
       {ax, ay, bx, by, slab} <= {next_ax, next_ay, next_bx, next_by, next_slab};
       lx <= next_lx;
       ly <= next_ly;
-      px <= 3'((next_lx + 4'd1) >> 1);
-      py <= 3'((next_ly + 4'd1) >> 1);
       first_child <= (next_lx[0] || next_lx == 4'd0) && (next_ly[0] || next_ly == 4'd0);
       edge_cell <= (next_lx == 4'd0) || (next_lx == 4'd11) || (next_ly == 4'd0) || (next_ly == 4'd11);
+    end
+    if (state == START || word_pop || (state == FLUSH && commit)) begin
+      px <= step_px;
+      py <= step_py;
+      for (int slot_index = 0; slot_index < 14; slot_index++) begin
+        slot_select[slot_index] <= {step_py[0], step_px} == 4'(8 * (slot_index / 7) + slot_index % 7);
+      end
     end
   end
 
@@ -470,21 +498,23 @@ module ghost_unit (
   logic [31:0] old_odd;
   logic [2:0]  old_py;
   logic [3:0]  old_plane;
-  logic [2:0]  flush_px;
-  logic        flush_row;
-  logic [2:0]  slot_px;
-  logic        slot_row;
 
+  // The flush walks the slots with the same position registers, because at a tile's end
+  // row 0 holds parent row 6 and row 1 parent row 5.
   assign row = py[0];
-  assign slot_px = (state == FLUSH) ? flush_px : px;
-  assign slot_row = (state == FLUSH) ? flush_row : row;
-  assign old_even = window_even[slot_row][slot_px];
-  assign old_odd = window_odd[slot_row][slot_px];
+  always_comb begin
+    old_even = 32'd0;
+    old_odd = 32'd0;
+    for (int slot_index = 0; slot_index < 14; slot_index++) begin
+      old_even = old_even | ({32{slot_select[slot_index]}} & window_even[slot_index / 7][slot_index % 7]);
+      old_odd = old_odd | ({32{slot_select[slot_index]}} & window_odd[slot_index / 7][slot_index % 7]);
+    end
+  end
 
   // The slot's last parent: two rows up in this slab, or rows 6 and 5 of the slab before.
   always_comb begin
     if (state == FLUSH) begin
-      old_py = flush_row ? 3'd5 : 3'd6;
+      old_py = py;
       old_plane = 4'd7;
     end else if (py >= 3'd2) begin
       old_py = py - 3'd2;
@@ -495,17 +525,7 @@ module ghost_unit (
     end
   end
 
-  assign flush_done = commit && flush_row && flush_px == 3'd6;
-
-  always_ff @(posedge clk) begin
-    if (state != FLUSH) begin
-      flush_px <= 3'd0;
-      flush_row <= 1'b0;
-    end else if (commit) begin
-      flush_px <= (flush_px == 3'd6) ? 3'd0 : flush_px + 3'd1;
-      flush_row <= flush_row ^ (flush_px == 3'd6);
-    end
-  end
+  assign flush_done = commit && py == 3'd5 && px == 3'd6;
 
   logic window_step;
   logic window_send;
@@ -518,13 +538,34 @@ module ghost_unit (
   assign window_restart = (state == FLUSH) || (window_step && first_child);
   assign window_send = (state == FLUSH) || (window_step && first_child && !(slab == 3'd0 && py < 3'd2));
 
-  always_ff @(posedge clk) begin
-    if (commit && (window_step || state == FLUSH)) begin
-      window_even[slot_row][slot_px] <= (window_restart ? 32'd0 : old_even)
-                                      + ((state == FLUSH) ? 32'd0 : lane_value[0]);
-      window_odd[slot_row][slot_px] <= (window_restart ? 32'd0 : old_odd)
-                                     + ((state == FLUSH) ? 32'd0 : lane_value[1]);
+  logic [31:0] new_even;
+  logic [31:0] new_odd;
+
+  assign new_even = (window_restart ? 32'd0 : old_even) + ((state == FLUSH) ? 32'd0 : lane_value[0]);
+  assign new_odd = (window_restart ? 32'd0 : old_odd) + ((state == FLUSH) ? 32'd0 : lane_value[1]);
+
+  // Each slot pair has a clock gate of its own, so that holding it costs no select.
+  for (genvar slot_index = 0; slot_index < 14; slot_index++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] held_even;
+    logic [31:0] held_odd;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (commit && (window_step || state == FLUSH)
+                   && slot_select[slot_index]),
+      .force_open (!rst_n),
+      .scan_en    (scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held_even <= new_even;
+      held_odd <= new_odd;
     end
+
+    assign window_even[slot_index / 7][slot_index % 7] = held_even;
+    assign window_odd[slot_index / 7][slot_index % 7] = held_odd;
   end
 
   // BUILDERS
@@ -556,6 +597,7 @@ module ghost_unit (
   ) u_halo_record (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .key          ({level, patch}),
     .item_valid   (halo_valid),
     .item_address (halo_address),
@@ -581,7 +623,7 @@ module ghost_unit (
 
   for (genvar half = 0; half < 2; half++) begin : g_parent
     assign parent_valid[half] = step && window_send && (parent_value[half] != 32'd0);
-    assign parent_address[half] = {parent_base[0] + {7'd0, slot_px}, parent_base[1] + {7'd0, old_py},
+    assign parent_address[half] = {parent_base[0] + {7'd0, px}, parent_base[1] + {7'd0, old_py},
                                    parent_base[2] + {6'd0, parent_plane[half]}};
   end
 
@@ -590,6 +632,7 @@ module ghost_unit (
   ) u_parent_record (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .key          (4'd0),
     .item_valid   (parent_valid),
     .item_address (parent_address),
@@ -615,6 +658,7 @@ module ghost_unit (
   ) u_mirror_record (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .key          ({1'b1, bounds[38:36]}),
     .item_valid   (mirror_valid),
     .item_address (child_address),
@@ -660,6 +704,7 @@ module ghost_unit (
   ) u_outbox (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (outbox_push),
     .push_data  (outbox_entry),
     .pop        (scatter_data_sent),
