@@ -175,6 +175,6 @@ The ring and processor of R14 change the architecture of the ghost unit, so its 
      - low
      - A coarse tile next to several patches changes the shell patch from step to step. Its bounds come from an 8-way select, and each change closes the mirror builder's record.
      - The bounds of a new candidate are loaded in a cycle of their own. With several candidates the mirror records are short and the tile slower, which is correct and rare.
-     - none known: no bench run is known to hold a coarse tile beside two patches (not checked)
+     - no committed run: a case written outside the bench's cases, with coarse tiles beside two and three patches in sorted and in reversed order, passed the ``bounds`` run once
 
 Checked and found sound: the latency budget (16 of 18 cycles), the bank map (any 3 x 3 plane of a footprint hits nine banks), the centre-cell remainder, order-free wrap-around sums, the accumulate loop at SS (about 780 of 952 ps), the port budgets, pin counts on the partition and top edges, the particle buses in a 10 um channel, the clock trunk layers against the layer directions, and the derates bounding fresh and aged hold.

@@ -24,9 +24,11 @@ Cutting while no beat waits gives, for the same tile:
     GT cycle 4916 beat 72 level 1 ringstall 36 notready 726 cuts 106
     FIGURE sparse_particles_per_cycle 0.9604
 
-An outbox of one record instead of two, tried to save its 441 registers, dropped ``sparse`` to 0.8507: the processor then stands still on a closed builder for most of each tile. The outbox stays at two.
+An outbox of one record instead of two, tried before the clock gates to save 441 registers, dropped ``sparse`` to 0.8507: the processor then stands still on a closed builder for most of each tile. The outbox stays at two.
 
-The synthesis estimate first had the restriction window's add behind the position adds (-7.5 ps from ``bx`` to ``window_odd``). The cell position and its parent are now registered with the word counters, and the ghost unit's worst path is +32.5 ps in the estimate. The latest paths of the top are still the port paths that the design had before (``axi_rst_n`` to ``s_axi_arready``, -89.5 ps in the estimate, -78 ps before).
+The first synthesis of the new unit gave 35,653 cells, still over the limit, because every held register of the builders, the outbox, the window and the queues had a select in front of each bit. A clock gate for each lane, slot pair and entry, as the partitions and the skid buffers already have, brings the top to 30,170 cells with the same registers.
+
+The synthesis estimate first had the restriction window's add behind the position adds (-7.5 ps from ``bx`` to ``window_odd``). The cell position, its parent and the window slot (one-hot) are now registered with the word counters. A timing of the synthesized netlist without wires then puts the window's add at +25.2 ps, the worst path of ``clk``, with its last adder driving the fourteen slot registers unbuffered. The latest path of the top in the estimate is still the port path that the design had before, ``axi_rst_n`` to ``s_axi_wready`` at -78 ps.
 
 Results
 -------
@@ -45,10 +47,10 @@ Results
      - 0.9962
    * - top cells in synthesis (limit 34,000)
      - 44,452
-     - 35,653
+     - 30,170
    * - top registers in synthesis
      - 11,822
-     - 10,224
+     - 10,234
    * - bench runs passing
      - 10 of 11
      - 11 of 11
@@ -58,7 +60,7 @@ All eleven bench runs pass at 0.952 ns (``workload``, ``sparse``, ``order`` with
 Not checked
 -----------
 
-- The top is still 1,653 cells over the specification's limit of 34,000.
 - No placement or sign-off run of the top was made on the new RTL, so its timing rests on the synthesis estimate only. The mutant and coverage checks were not run.
-- No bench run is known to hold a coarse tile next to two patches, where the mirror passes change their bounds from step to step.
+- No committed bench run holds a coarse tile next to two patches, where the mirror passes change their bounds from step to step. A case written for this outside the bench's cases (tiles beside two and three patches, sorted and reversed) passed ``bounds`` once.
+- The window's add is the ghost unit's tightest path, and only the synthesis estimate and a timing without wires cover it.
 - Gate-level runs of the bench from random starts were not made.
