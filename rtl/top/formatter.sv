@@ -101,7 +101,8 @@ module formatter (
   logic take_end;
   logic end_sent;
 
-  assign cut = (state == TILE) && scatter_offer && ((records_waiting && (count >= FAST_BEATS || !tile_valid)) || !ring_room);
+  assign cut = (state == TILE) && scatter_offer
+             && ((records_waiting && (count >= FAST_BEATS || !tile_valid)) || !ring_room);
   assign take_beat = (state == TILE) && !cut && ring_room && skid_room;
   assign pad_beat = (state == PAD) && skid_room;
   assign beat_accept = take_beat && tile_valid;
