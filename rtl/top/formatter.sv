@@ -87,9 +87,8 @@ module formatter (
 
   // DECISIONS
   // Scatter records may not leave while a tile record is open, so the record is cut short
-  // once two are ready. In a tile's first 72 beats, which the next tile's deposits wait for,
-  // it is cut only while no beat waits. A full ring cuts at once, because the beat cannot be
-  // taken anyway.
+  // once two are ready, but not in a tile's first 72 beats, which the next tile's deposits
+  // wait for. A full ring cuts at once, because the beat cannot be taken anyway.
   logic skid_room;
   logic cut;
   logic take_beat;
@@ -102,7 +101,7 @@ module formatter (
   logic end_sent;
 
   assign cut = (state == TILE) && scatter_offer
-             && ((records_waiting && (count >= FAST_BEATS || !tile_valid)) || !ring_room);
+             && ((records_waiting && count >= FAST_BEATS) || !ring_room);
   assign take_beat = (state == TILE) && !cut && ring_room && skid_room;
   assign pad_beat = (state == PAD) && skid_room;
   assign beat_accept = take_beat && tile_valid;

@@ -15,53 +15,60 @@ module ghost_record #(
   input  logic                    commit,            // the step goes ahead in every builder
   input  logic                    flush,             // close a record that is not full
 
-  // closed record: key, count, seven addresses, seven values
-  output logic                    closed,
+  // record: key, count, seven addresses, seven values
+  output logic                    request,           // the record must leave first
   output logic [440:0]            record,
-  input  logic                    moved,
+  input  logic                    moved,             // the record leaves this cycle
   output logic                    empty
 );
 
   logic [2:0]       count;
+  logic             closed;
   logic [3:0]       held_key;
   logic [6:0][29:0] address;
   logic [6:0][31:0] value;
 
   // ITEM POSITIONS
+  // A record that leaves in this cycle makes room at once, so the items then start at lane 0.
   logic [INPUTS-1:0][3:0] position;
   logic [3:0]             total;
+  logic [3:0]             base;
   logic                   wanted;
+  logic                   in_place;
+
+  assign base = moved ? 4'd0 : {1'b0, count};
 
   always_comb begin
     total = {1'b0, count};
     for (int item = 0; item < INPUTS; item++) begin
-      position[item] = total;
+      position[item] = base + (total - {1'b0, count});
       total = total + 4'(item_valid[item]);
     end
   end
 
   assign wanted = |item_valid;
-  assign fits = !wanted || (!closed && ((count == 3'd0) || (held_key == key)) && (total <= 4'd7));
+  assign in_place = !closed && ((count == 3'd0) || (held_key == key)) && (total <= 4'd7);
+  assign request = closed || (wanted && !in_place);
+  assign fits = !wanted || in_place || moved;
 
-  // A step that does not fit closes the record, and its items open the next one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
       closed <= 1'b0;
     end else if (moved) begin
-      count <= 3'd0;
+      count <= (commit && wanted) ? 3'(total - {1'b0, count}) : 3'd0;
       closed <= 1'b0;
-    end else if (commit && wanted && fits) begin
+    end else if (commit && wanted && in_place) begin
       count <= total[2:0];
       closed <= total == 4'd7;
-    end else if (count != 3'd0 && ((wanted && !fits) || flush)) begin
+    end else if (count != 3'd0 && flush) begin
       closed <= 1'b1;
     end
   end
 
   logic insert;
 
-  assign insert = commit && wanted && fits;
+  assign insert = commit && wanted && (in_place || moved);
 
   always_ff @(posedge clk) begin
     if (insert) begin
@@ -112,7 +119,7 @@ module ghost_record #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(moved && !closed));
+      assert (!(moved && !request));
     end
   end
 

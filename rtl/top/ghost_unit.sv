@@ -263,6 +263,17 @@ module ghost_unit (
 
   assign context_pop = (state == RUN && tile_done && !level) || (state == FLUSH && flush_done);
 
+  // The flush is also kept as a flag of its own, for the window's add.
+  logic flushing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+    end else begin
+      flushing <= (state == RUN && tile_done && level) || (state == FLUSH && !flush_done);
+    end
+  end
+
   // POSITION OF THE WORD
   // Word w = 9a + b of the tile, with a = 16 slab + 4 ay + ax and b = 3 by + bx. The cell
   // position and its parent are registered with the counters, out of the window's loop.
@@ -327,6 +338,7 @@ module ghost_unit (
   logic [2:0]  step_px;
   logic [2:0]  step_py;
   logic [13:0] slot_select;             // window slot of the step, one-hot
+  logic        restart_step;            // the step restarts its window slot
 
   always_comb begin
     step_px = 3'((next_lx + 4'd1) >> 1);
@@ -360,6 +372,8 @@ module ghost_unit (
     if (state == START || word_pop || (state == FLUSH && commit)) begin
       px <= step_px;
       py <= step_py;
+      restart_step <= state != RUN || (tile_done && level)
+                   || ((next_lx[0] || next_lx == 4'd0) && (next_ly[0] || next_ly == 4'd0));
       for (int slot_index = 0; slot_index < 14; slot_index++) begin
         slot_select[slot_index] <= {step_py[0], step_px} == 4'(8 * (slot_index / 7) + slot_index % 7);
       end
@@ -535,14 +549,14 @@ module ghost_unit (
   // The first slots of a tile hold the tile before it, already flushed, or values from
   // before the reset, so they are restarted without being sent.
   assign window_step = (state == RUN) && level;
-  assign window_restart = (state == FLUSH) || (window_step && first_child);
-  assign window_send = (state == FLUSH) || (window_step && first_child && !(slab == 3'd0 && py < 3'd2));
+  assign window_restart = restart_step;
+  assign window_send = flushing || (window_step && first_child && !(slab == 3'd0 && py < 3'd2));
 
   logic [31:0] new_even;
   logic [31:0] new_odd;
 
-  assign new_even = (window_restart ? 32'd0 : old_even) + ((state == FLUSH) ? 32'd0 : lane_value[0]);
-  assign new_odd = (window_restart ? 32'd0 : old_odd) + ((state == FLUSH) ? 32'd0 : lane_value[1]);
+  assign new_even = (window_restart ? 32'd0 : old_even) + (flushing ? 32'd0 : lane_value[0]);
+  assign new_odd = (window_restart ? 32'd0 : old_odd) + (flushing ? 32'd0 : lane_value[1]);
 
   // Each slot pair has a clock gate of its own, so that holding it costs no select.
   for (genvar slot_index = 0; slot_index < 14; slot_index++) begin : g_slot
@@ -552,7 +566,7 @@ module ghost_unit (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (commit && (window_step || state == FLUSH)
+      .enable     (commit && (window_step || flushing)
                    && slot_select[slot_index]),
       .force_open (!rst_n),
       .scan_en    (scan_en),
@@ -571,7 +585,7 @@ module ghost_unit (
   // BUILDERS
   logic             step;
   logic [2:0]       fits;
-  logic [2:0]       closed;
+  logic [2:0]       request;
   logic [2:0]       moved;
   logic [2:0]       empty;
   logic [2:0][440:0] built;
@@ -605,7 +619,7 @@ module ghost_unit (
     .fits         (fits[0]),
     .commit       (commit),
     .flush        (no_work),
-    .closed       (closed[0]),
+    .request      (request[0]),
     .record       (built[0]),
     .moved        (moved[0]),
     .empty        (empty[0])
@@ -640,7 +654,7 @@ module ghost_unit (
     .fits         (fits[1]),
     .commit       (commit),
     .flush        (no_work),
-    .closed       (closed[1]),
+    .request      (request[1]),
     .record       (built[1]),
     .moved        (moved[1]),
     .empty        (empty[1])
@@ -666,7 +680,7 @@ module ghost_unit (
     .fits         (fits[2]),
     .commit       (commit),
     .flush        (no_work),
-    .closed       (closed[2]),
+    .request      (request[2]),
     .record       (built[2]),
     .moved        (moved[2]),
     .empty        (empty[2])
@@ -685,11 +699,11 @@ module ghost_unit (
   always_comb begin
     moved = 3'd0;
     if (outbox_count != 2'd2) begin
-      if (closed[0]) begin
+      if (request[0]) begin
         moved[0] = 1'b1;
-      end else if (closed[1]) begin
+      end else if (request[1]) begin
         moved[1] = 1'b1;
-      end else if (closed[2]) begin
+      end else if (request[2]) begin
         moved[2] = 1'b1;
       end
     end
@@ -744,7 +758,7 @@ module ghost_unit (
 
   assign scatter_offer = outbox_valid && !sending;
   assign records_waiting = outbox_count == 2'd2;
-  assign idle = no_work && (write_slot == free_slot) && (&empty) && !(|closed) && !outbox_valid;
+  assign idle = no_work && (write_slot == free_slot) && (&empty) && !(|request) && !outbox_valid;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
