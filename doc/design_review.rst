@@ -129,7 +129,7 @@ Changes after the first synthesis
    * - R14
      - high
      - The ghost store holds 512 values, and a dense tile brings 904 to 1,700, while no scatter record may leave during an open tile record. The tile record is then cut short and the drain waits for the store to empty, so at one particle per interior cell the rate is 0.80, below the review's own failing case for R1 (0.83).
-     - The ghost banks hold a ring of whole drained beats, and a processor behind it sends halo cells and shell children as they come, with absolute addresses, and sums restriction in a register window. Nothing depends on the open record, so the store is never swept. Tile records are cut for scatter records once two are ready, inside a tile's first 72 beats only while no beat waits. The rate at one particle a cell is 0.9604.
+     - The ghost banks hold a ring of whole drained beats, and a processor behind it sends halo cells and shell children as they come, with absolute addresses, and sums restriction in a register window. Nothing depends on the open record, so the store is never swept. Tile records are cut for scatter records once two are ready, but not in a tile's first 72 beats. The rate at one particle a cell is 0.9620.
      - ``sparse`` (floor 0.93); ``workload``
 
 Ghost unit redesign
@@ -162,10 +162,10 @@ The ring and processor of R14 change the architecture of the ghost unit, so its 
      - Rows py - 2 and py are three cell rows apart, so they fall in different 3-row blocks of the drain order, and every child of the earlier parent comes first. The first child is the one at the lowest lx and ly, which the drain order reads first.
      - ``sparse`` and ``workload`` (every parent of four dense fine tiles compared with the model)
    * - G4
-     - medium
-     - Cutting a tile record costs the port two beats, and a cut in the first 72 beats delays the next tile's deposits. Cutting for every record would fill the port, and never cutting there left the processor stopped for the 170 cycles that those beats take to drain (sparse 0.9285).
-     - Cuts wait for two closed records and send up to four. In the first 72 beats a cut is made only while the drain has no beat ready.
-     - ``sparse`` (0.9604), ``workload`` (0.9962)
+     - high
+     - Cutting a tile record costs the port two beats and delays the beats behind it. A cut in the first 72 beats delays the next tile's deposits, and so does a ring still full of the last tile. A builder that first closed and then moved its record cost the processor two cycles a record, about 250 cycles a tile, which left the ring full at the start of the next fine tile (its first 72 beats took 324 cycles instead of about 160).
+     - Cuts wait for two ready records, send up to four, and never fall in the first 72 beats unless the ring is full. A builder hands its record over in the step that needs the room, so a tile takes 1,160 to 1,330 cycles of processing at one particle a cell (1,770 beside a patch) against about 1,470 between tiles.
+     - ``sparse`` (0.9620), ``workload`` (0.9965); cases written outside the bench's cases with six fine tiles and six coarse tiles beside a patch at one particle a cell (0.9591 and 0.9586)
    * - G5
      - low
      - A restriction parent is sent as two shares (the odd cells of one slab and the even cells of the next), 784 values for a dense fine tile instead of 441.

@@ -120,11 +120,11 @@ Every beat that the formatter takes is also written to the four ghost banks, whi
 - Mirror values are sent as they come, one for each shell child. A coarse tile is first scanned for the patches whose expanded box has a boundary cell in the block (about ten cycles). A word then takes one step for each such patch, and a second step when both of its cells have children in that patch's shell.
 - Restriction is summed in a window of registers. Parent plane j of a fine tile (49 parents, tile-local px = (lx + 1) >> 1 and so on) gets the even cells of slab j and the odd cells of slab j - 1, so the window holds two parent rows (py mod 2) of seven slots for the even cells and for the odd cells of the slab being read. A slot is sent and restarted when the first child of its next parent arrives, which is the cell at the lowest lx and ly of that parent. Rows py and py - 2 are three cell rows apart and so in different 3-row blocks of the drain order, which makes every share complete when it is sent. The window is flushed after the last word of a fine tile (14 cycles), and the first children of rows 0 and 1 in slab 0 restart their slots without sending them. A parent thus arrives as two shares, 784 values a dense tile rather than 441, and the receiver adds them.
 
-Three record builders gather these values into scatter records of up to seven cells: one for halo cells (the tile's level and patch), one for parents (level 0, patch 0) and one for shell children (level 1 and the patch). A builder closes its record when it is full, when the next values would not fit or belong to another level or patch, and when the processor has no tile left. Closed records wait in an outbox of two. Every lane of a builder, every window slot pair, every outbox and queue entry and every candidate slot of the scan has a clock gate of its own, so that a held register needs no select in front of it.
+Three record builders gather these values into scatter records of up to seven cells: one for halo cells (the tile's level and patch), one for parents (level 0, patch 0) and one for shell children (level 1 and the patch). A builder hands its record to an outbox of two records when the record is full, when the next values would not fit or belong to another level or patch, and when the processor has no tile left. The hand-over takes place in the step that needs the room, so the step's values start the next record at once, and the processor waits only while the outbox is full. Every lane of a builder, every window slot pair, every outbox and queue entry and every candidate slot of the scan has a clock gate of its own, so that a held register needs no select in front of it.
 
-Records never interleave, so while a tile record is open no scatter record can leave. The formatter cuts the open tile record once both outbox entries are full: it ends the record with one zero beat, sends the waiting scatter records, at most four once the tile's next beat is there, and opens the same tile again in a new tile record that starts at the waiting beat. Within the first 72 beats of a tile, which the next tile's deposits wait for, it cuts only while no beat waits. A full ring cuts at once, because the waiting beat cannot be taken anyway. Between tile records a new tile opens ahead of waiting scatter records. A tile can therefore arrive as more than one tile record, and the receiver adds every beat, so the result is the same. Within a record the address of a parent assumes even tile origins, which the tile sizes of 10 and 14 give.
+Records never interleave, so while a tile record is open no scatter record can leave. The formatter cuts the open tile record once both outbox entries are full: it ends the record with one zero beat, sends the waiting scatter records, at most four once the tile's next beat is there, and opens the same tile again in a new tile record that starts at the waiting beat. It never cuts within the first 72 beats of a tile, which the next tile's deposits wait for, unless the ring is full, because then the waiting beat cannot be taken anyway. Between tile records a new tile opens ahead of waiting scatter records. A tile can therefore arrive as more than one tile record, and the receiver adds every beat, so the result is the same. Within a record the address of a parent assumes even tile origins, which the tile sizes of 10 and 14 give.
 
-The processor needs 1,152 cycles for a tile, plus one step for each coarse word with shell children in both cells, the scan and the flush. At one particle a cell a tile lasts about 1,470 cycles, so the processor keeps up with the drain and the ring stays far from full. A dense tile gives about 890 halo values, 784 parent shares on the fine level and up to about 850 shell children next to a patch, that is at most about 500 scatter beats beside the 289 beats of its tile records.
+The processor needs 1,152 cycles for a tile, plus one step for each coarse word with shell children in both cells, the scan, the flush and the cycles in which the outbox is full. In the ``sparse`` run it takes 1,160 to 1,330 cycles for a tile and about 1,770 for the coarse tile beside patch 0, against about 1,470 cycles between tiles at one particle a cell, so the ring never fills there. A dense tile gives about 890 halo values, 784 parent shares on the fine level and up to about 850 shell children next to a patch, that is at most about 500 scatter beats beside the 289 beats of its tile records.
 
 At a frame end the router holds the next frame's particles until the frame-end record has been sent. A commit made during the frame is loaded at that point, so the ghost unit never sees boxes of another frame.
 
@@ -166,7 +166,7 @@ From a transfer on the ``in_`` port to the first bank write of that particle, wi
    * - total
      - 16
 
-The rated throughput is min(1, 4 ``COLUMNS`` / 27) particles a cycle, 1.0 at 9. A tile change costs the drain of the first 72 beats before the next tile's deposits start, about 75 cycles. The ghost unit adds almost nothing to this, because it keeps whole beats in its ring and holds the drain for scatter records only while no beat waits or after the first 72 beats. At 8 particles per interior cell (11,200 particles a tile) that is 0.7%, so the sustained rate is about 0.993. At one particle per cell a tile takes 1,400 deposit cycles, so the rate is 1,400 / 1,475, about 0.95, over a long run. The bench's ``sparse`` run has four tiles and three tile changes, 5,600 / (5,600 + 3 x 75), about 0.96, and it measures 0.9604 (*Ghost unit redesign*).
+The rated throughput is min(1, 4 ``COLUMNS`` / 27) particles a cycle, 1.0 at 9. A tile change costs the drain of the first 72 beats before the next tile's deposits start, about 75 cycles. The ghost unit adds almost nothing to this, because it keeps whole beats in its ring and holds the drain for scatter records only after the first 72 beats. At 8 particles per interior cell (11,200 particles a tile) that is 0.7%, so the sustained rate is about 0.993. At one particle per cell a tile takes 1,400 deposit cycles, so the rate is 1,400 / 1,475, about 0.95, over a long run. The bench's ``sparse`` run has four tiles and three tile changes, 5,600 / (5,600 + 3 x 75), about 0.96, and it measures 0.9620 (*Ghost unit redesign*).
 
 Clocks and resets
 -----------------
