@@ -124,7 +124,7 @@ Three record builders gather these values into scatter records of up to seven ce
 
 Records never interleave, so while a tile record is open no scatter record can leave. The formatter cuts the open tile record once both outbox entries are full: it ends the record with one zero beat, sends the waiting scatter records, at most four once the tile's next beat is there, and opens the same tile again in a new tile record that starts at the waiting beat. It never cuts within the first 72 beats of a tile, which the next tile's deposits wait for, unless the ring is full, because then the waiting beat cannot be taken anyway. Between tile records a new tile opens ahead of waiting scatter records. A tile can therefore arrive as more than one tile record, and the receiver adds every beat, so the result is the same. Within a record the address of a parent assumes even tile origins, which the tile sizes of 10 and 14 give.
 
-The processor needs 1,152 cycles for a tile, plus one step for each coarse word with shell children in both cells, the scan, the flush and the cycles in which the outbox is full. In the ``sparse`` run it takes 1,160 to 1,330 cycles for a tile and about 1,770 for the coarse tile beside patch 0, against about 1,470 cycles between tiles at one particle a cell, so the ring never fills there. A dense tile gives about 890 halo values, 784 parent shares on the fine level and up to about 850 shell children next to a patch, that is at most about 500 scatter beats beside the 289 beats of its tile records.
+The processor needs 1,152 cycles for a tile, plus one step for each coarse word with shell children in both cells, the scan, the flush and the cycles in which the outbox is full. In the ``sparse`` run it takes 1,200 to 1,330 cycles for a tile and about 1,770 for the coarse tile beside patch 0, against about 1,470 cycles between tiles at one particle a cell, so the ring never fills there. A dense tile gives about 890 halo values, 784 parent shares on the fine level and up to about 850 shell children next to a patch, that is at most about 500 scatter beats beside the 289 beats of its tile records.
 
 At a frame end the router holds the next frame's particles until the frame-end record has been sent. A commit made during the frame is loaded at that point, so the ghost unit never sees boxes of another frame.
 

@@ -10,20 +10,25 @@ The ghost banks now hold a ring of 128 drained beats, word k of a beat in bank k
 
 We traced the formatter and the processor with counters added for these runs and removed afterwards (cycle of beats 0, 72 and 287 of each tile, cycles in which the ring was full, cuts, and the processor's cycles and stalls for each tile).
 
-- The first version reached 0.9285. The first 72 beats of a tile take about 170 cycles to drain, not 72, and the processor stood still for most of them with its outbox full. The fine tiles then filled the ring (218 cycles with the ring full during the third tile).
+- The first version reached 0.9285. The first 72 beats of a tile take about 170 cycles to drain, not 72, and the processor stood still for most of them with its outbox full. The fine tiles then filled the ring (about 220 cycles with the ring full during the third tile).
 - Cutting also while no beat waits in those 72 beats gave 0.9604, but left the processor slow on fine tiles: 1,608 cycles for a tile against about 1,470 between tiles, so the ring was still full when the last tile began (324 cycles for its first 72 beats).
 - Most of the processor's stalls came from the builders, not from the port. A full builder closed in one cycle and moved to the outbox in the next, two cycles for every record. With the hand-over in the step that needs the room, the cuts in the first 72 beats only delayed the next tile, so they went again.
 
+The counters run over the whole run, so a tile's figure is the difference between two lines. Before and after the hand-over, at the end of the third tile and at the start of the fourth:
+
 ::
 
-    GU tile done level 1 run 1608 starved 0 halo 233 parent 253 mirror 0 outboxfull 11
+    GU tile done level 1 run 4964 starved 0 halo 743 parent 253 mirror 438 outboxfull 166
     GT cycle 6232 beat 0 level 1 ringstall 254 notready 1588 cuts 232
     GT cycle 6556 beat 72 level 1 ringstall 334 notready 1836 cuts 266
+    FIGURE sparse_particles_per_cycle 0.9604
 
-    GU tile done level 1 run 1333 starved 0 halo 116 parent 65 mirror 0 outboxfull 164
     GT cycle 6222 beat 0 level 1 ringstall 0 notready 1254 cuts 162
     GT cycle 6325 beat 72 level 1 ringstall 0 notready 1262 cuts 163
+    GU tile done level 1 run 4404 starved 0 halo 459 parent 65 mirror 317 outboxfull 815
     FIGURE sparse_particles_per_cycle 0.9620
+
+With the hand-over the processor takes 1,200 to 1,330 cycles for a tile, and 1,770 for the coarse tile beside patch 0.
 
 An outbox of one record instead of two, tried before the clock gates to save 441 registers, dropped ``sparse`` to 0.8507. The outbox stays at two.
 
