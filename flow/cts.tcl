@@ -7,11 +7,79 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# REGIONS
+# A region holds its units together through placement. The tree's buffers join no region
+# and would be kept out of its box, away from the registers that they clock, so the regions
+# go before the tree is built. Later steps move cells only a little.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach inst [$region getRegionInsts] {
+        $region removeInst $inst
+    }
+    puts "cts: region [$region getName] released"
+    odb::dbRegion_destroy $region
+}
+
+# CLOCK GATES
+# The clock gate wrapper instantiates the smallest gate, whose output slews at 155 ps into
+# the root buffer of a gated tree. Each gate takes the level's gate cell, of the same function
+# and pins, before the trees are built.
+if {[info exists clock_gate_cell]} {
+    set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+            $inst swapMaster $gate_master
+            incr gates
+        }
+    }
+    detailed_placement
+    puts "cts: $gates clock gates take $clock_gate_cell"
+}
+
 # TREE
 # The builder hangs each clock pin of a bank on a leaf buffer of its own inside the register
 # tree, so the banks are clocked with their flops and need no tree of their own.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -apply_ndr none
+
+# MATCHED CLOCKS
+# The builder gives each clock a tree of its own and does not wait for another, so a divided
+# clock that enters at its own port comes out earlier than the core clock at the registers it
+# exchanges data with. Buffers go in at its port, one at a time, until the mean arrival at
+# its registers is within half a buffer of the other clock's at the named registers.
+proc mean_arrival {pattern} {
+    set times {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![string match $pattern [$inst getName]]} continue
+        with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
+        if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend times $late
+        }
+    }
+    if {![llength $times]} { error "cts: no register clock pin matches $pattern" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+if {[info exists clock_match]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    lassign $clock_match port pattern reference_pattern
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bpin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set location [list [expr {double([$bpin xMin] + [$bpin xMax]) / 2 / $dbu}] [expr {double([$bpin yMin]) / $dbu - 2.0}]]
+    for {set count 0} {$count < 40} {incr count} {
+        estimate_parasitics -placement
+        set late [expr {[mean_arrival $reference_pattern] - [mean_arrival $pattern]}]
+        puts [format "cts: %s is %.1f ps ahead at %s after %d buffers" $port $late $pattern $count]
+        if {$late < $clock_match_step / 2} break
+        set net [[$block findBTerm $port] getNet]
+        insert_buffer -net [$net getName] -buffer_cell $clock_match_buffer -location $location \
+            -buffer_name ${port}_delay_$count -net_name ${port}_delayed_$count
+    }
+    detailed_placement
+}
 
 # PORT BUDGETS
 # The constraints are read again with the tree in place, so that the port delays count from
@@ -24,11 +92,19 @@ report_clock_sinks $results/cts_tree.txt
 report_corners $results/cts_tree.txt
 
 # REPAIR
-repair_design -case_ports -max_utilization $tree_repair_utilization
+# At the top, repair of slew and load behind the tree took every net that meets its limits
+# narrowly for buffering, 44,000 buffers for 111 misses, so a level may leave those limits
+# to the repair on global routes.
+set repair_limits [expr {![info exists tree_repair_limits] || $tree_repair_limits}]
+if {$repair_limits} {
+    repair_design -case_ports -max_utilization $tree_repair_utilization
+}
 # Setup repair changes only the cells of failing paths: a full repair rebuilt cones of logic
 # for five failing endpoints and added 5% to the partition's area.
 repair_timing -few_cells -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $tree_repair_utilization
-repair_design -case_ports -max_utilization $tree_repair_utilization
+if {$repair_limits} {
+    repair_design -case_ports -max_utilization $tree_repair_utilization
+}
 detailed_placement
 check_placement
 

@@ -87,3 +87,12 @@ set fill_cells {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# CLOCK GATES AND MATCHED CLOCKS
+set clock_gate_cell ICGx4_ASAP7_75t_L
+# axi_clk is matched at the register block to clk at the working configuration, which
+# takes the committed set across.
+set clock_match {axi_clk u_register_block.* u_working_config.*}
+set clock_match_buffer BUFx4_ASAP7_75t_L
+set clock_match_step 20            ;# ps, about one buffer at SS
+set tree_repair_limits 0           ;# slew and load are repaired on global routes
