@@ -215,20 +215,27 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png)
 	done
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the bench at both levels, the partition through
-# placement with the flow's own checks, equivalence of its netlist, the constraints at every
-# level before routing, the floorplan check and the project's own short checks. Each sign-off
-# run gets a folder of its own, because a run empties its folder. Mutants and coverage join
-# once every run of the bench passes, because both need every run to pass unchanged.
+# The README's test command: the bench with its coverage and mutants at both levels, the
+# partition through placement with the flow's own checks, equivalence of its netlist, the
+# constraints at every level before routing, the floorplan check and the project's own short
+# checks. Each sign-off run gets a folder of its own, because a run empties its folder. The
+# two levels' function checks run side by side, four jobs each.
 CI := $(BUILD)/ci
 SIGNOFF := signoff
+CI_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-flow ci-early ci-own
 
 ci: tools-check ci-function ci-flow ci-early ci-own
 
 ci-function:
-	$(SIGNOFF) run signoff/deposit.toml --only lock,design,bench -j 4 --out $(CI)/deposit-function
-	$(SIGNOFF) run signoff/greywacke.toml --only lock,design,bench -D deposit_views=$(BUILD)/deposit -j 4 --out $(CI)/greywacke-function
+	@mkdir -p $(CI); status=0; \
+	$(SIGNOFF) run signoff/deposit.toml --only $(CI_FUNCTION) -j 4 --out $(CI)/deposit-function \
+		> $(CI)/deposit-function.log 2>&1 & deposit=$$!; \
+	$(SIGNOFF) run signoff/greywacke.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
+		--out $(CI)/greywacke-function > $(CI)/greywacke-function.log 2>&1 || status=1; \
+	wait $$deposit || status=1; \
+	cat $(CI)/deposit-function.log $(CI)/greywacke-function.log; \
+	exit $$status
 
 ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywacke-synth
 
@@ -239,6 +246,7 @@ ci-early: ci-flow
 # The project's own short checks: four-state start, latency, and scan shift on the placed partition.
 ci-own: ci-flow
 	$(MAKE) fourstate latency deposit-scan
+	python3 scripts/layout_figures.py $(BUILD)/deposit/place.def
 
 # OWN CHECKS
 # Latency of one coarse particle from the in_ port to its first bank write, against the
@@ -302,7 +310,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff own-checks
 signoff: deposit-gds deposit-abstract-routed greywacke-gds
-	@status=0; \
+	@mkdir -p $(CI); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit || status=1; \
 	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke || status=1; \
 	$(MAKE) -k own-checks || status=1; \
