@@ -94,7 +94,7 @@ report_corners $results/cts_tree.txt
 # REPAIR
 # At the top, repair of slew and load behind the tree took every net that meets its limits
 # narrowly for buffering, 44,000 buffers for 111 misses, so a level may leave those limits
-# to the repair on global routes.
+# to the repair on extracted wires.
 set repair_limits [expr {![info exists tree_repair_limits] || $tree_repair_limits}]
 if {$repair_limits} {
     repair_design -case_ports -max_utilization $tree_repair_utilization

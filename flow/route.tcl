@@ -18,7 +18,9 @@ report_corners $results/route_global.txt
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design -case_ports -max_utilization $tree_repair_utilization
+if {![info exists tree_repair_limits] || $tree_repair_limits} {
+    repair_design -case_ports -max_utilization $tree_repair_utilization
+}
 # Setup repair changes only the cells of failing paths: a full repair rebuilt cones of logic
 # for five failing endpoints and added 5% to the partition's area.
 repair_timing -few_cells -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $tree_repair_utilization

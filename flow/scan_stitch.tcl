@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_bottom [[$block getCoreArea] yMin]
+set core_left [[$block getCoreArea] xMin]
 
 # CLOCK OF A FLOP
 # Walks back from a clock pin through buffers, inverters and clock gates to a port.
@@ -59,14 +60,23 @@ dict for {clock ports} $scan_chains {
     if {![dict exists $flops $clock]} { error "no scan flops on clock $clock" }
 
     # SERPENTINE ORDER
-    # Bands across the core, taken alternately west to east and east to west, give each
-    # chain a compact patch of the floorplan once the order is cut into equal parts.
-    set band_height [expr {round($scan_band * $dbu)}]
+    # Bands across the core, taken alternately one way and back, give each chain a compact
+    # patch of the floorplan once the order is cut into equal parts. A partition's bands run
+    # west to east. The top's run south to north, because its flops stand in bands and
+    # channels between hardened partitions, and a band from west to east would join the west
+    # and east bands round the partitions once for every band.
+    set band_width [expr {round($scan_band * $dbu)}]
+    set across_x [expr {[info exists scan_band_axis] && $scan_band_axis eq "x"}]
     set keyed {}
     foreach inst [dict get $flops $clock] {
         lassign [$inst getLocation] x y
-        set band [expr {($y - $core_bottom) / $band_height}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $y $inst]
+        if {$across_x} {
+            set band [expr {($x - $core_left) / $band_width}]
+            lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] $x $inst]
+        } else {
+            set band [expr {($y - $core_bottom) / $band_width}]
+            lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $y $inst]
+        }
     }
     set order [lmap item [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] { lindex $item 3 }]
 

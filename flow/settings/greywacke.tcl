@@ -50,6 +50,7 @@ set cut_pitch_m8_m9 0.114
 # SCAN
 set scan_chains {clk {16 17 18} axi_clk {19}}
 set scan_band 10.0
+set scan_band_axis x                ;# bands run south to north
 set sync_first_stages {u_core_reset_sync.first* u_drain_reset_sync.first* u_axi_reset_sync.first*}
 set scan_enable scan_en
 
@@ -95,4 +96,7 @@ set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_match {axi_clk u_register_block.* u_working_config.*}
 set clock_match_buffer BUFx4_ASAP7_75t_L
 set clock_match_step 20            ;# ps, about one buffer at SS
-set tree_repair_limits 0           ;# slew and load are repaired on global routes
+# Slew and load repair behind the tree and on global routes buffers almost every net of the
+# top while global routes overflow (95,000 buffers in 82,000 nets on one trial), so both
+# stages leave these limits to the repair on extracted wires.
+set tree_repair_limits 0
