@@ -41,8 +41,11 @@ detailed_route -output_drc $results/route_drc.rpt -droute_time_limit $route_time
 save_stage route_detailed
 
 # REPAIR ON EXTRACTED WIRES
+# Each round routes again, which a level whose route is far from finished may skip.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {![info exists routed_repair] || $routed_repair} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
 
 # FILL
 filler_placement $fill_cells

@@ -83,7 +83,10 @@ set hold_margin 8                  ;# ps
 set tree_repair_utilization 97     ;# percent of the core; the partitions take 77%
 
 # ROUTING
-set route_time_limit 3600
+# Global routes end 178,000 gcell edges short, so detailed routing cannot finish: it is
+# stopped after 20 minutes, and no repair round routes again on top of it.
+set route_time_limit 1200
+set routed_repair 0
 set fill_cells {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
