@@ -187,12 +187,12 @@ In ``shift`` the tester drives ``clk`` and ``axi_clk`` at 200 MHz with ``test_mo
 Floorplan
 ---------
 
-Each partition is drawn at 54% starting utilization of its core, from its synthesized cells and banks: 28,324 cells and 6,336 um2 give a core of 121.6 x 97.7 um, drawn 0.80 high over wide, and an outline of 123.8 x 99.9 um. The top synthesizes to 37,700 cells of its own, more than twice the first estimate of 17,000, most of them in the ghost unit. Its bands are sized for that:
+Each partition is drawn at 54% starting utilization of its core, from its synthesized cells and banks: 28,324 cells and 6,336 um2 give a core of 121.6 x 97.7 um, drawn 0.80 high over wide, and an outline of 123.8 x 99.9 um. The top's bands were sized when it synthesized to 37,700 cells of its own, most of them in the ghost unit. With the ghost unit as it is now the top synthesizes to 30,184 cells, still well over the first estimate of 17,000:
 
 - The four partitions sit in a 2 x 2 grid. The north row is placed R0 and the south row MX, so the two rows mirror about the horizontal channel.
 - Channels between partitions are 10 um wide, within the limit of 12 um. They carry the particle buses and their repeaters, and soft placement blockages keep other logic out of them.
 - The west band (22 um) holds the skid buffer and the router, with the AXI4-Lite block at its north end under the AXI pins.
-- The east band (50 um) holds the drain merge, the ghost unit with its four banks in one column, and the formatter beside the output pins. A placement region over the whole band keeps these units and the gates that feed only them together, so that their wide beat registers do not spread towards the west band.
+- The east band (50 um) holds the drain merge, the ghost unit with its four banks in one column, and the formatter beside the output pins. A placement region over the whole band keeps these units and the gates that feed only them together during placement, so that their wide beat registers do not spread towards the west band. The region is released before the clock tree, whose buffers belong to no region and would otherwise be kept out of the band.
 - The die is then about 332 x 212 um, 1.56:1.
 - Nothing of the top is placed over a partition. ``u_deposit0`` and ``u_deposit2`` take particles straight from the west band. The particle buses of ``u_deposit1`` and ``u_deposit3`` run east along the horizontal channel. Each drain hop crosses only the vertical channel, and two drain streams reach the east band.
 
@@ -201,7 +201,7 @@ Inside a partition the data flows west to east along a corridor of rows that cro
 Clock and power
 ---------------
 
-At the top, ``clk`` enters at the middle of the south edge. Its trunk runs up the vertical channel on M7 to the die centre and along the horizontal channel on M6 to the four partition clock pins and the two bands. Inside a partition the trunk runs on M5 and M6. Every clock net upstream of the leaf buffers stays on those layers, apart from pin access, with double width and spacing. ``axi_clk`` enters on the north edge beside the AXI pins, and its insertion delay is matched to that of ``clk`` at the AXI block.
+At the top, ``clk`` enters at the middle of the south edge. Its trunk runs up the vertical channel on M7 to the die centre and along the horizontal channel on M6 to the four partition clock pins and the two bands. Inside a partition the trunk runs on M5 and M6. Every clock net upstream of the leaf buffers stays on those layers, apart from pin access, with double width and spacing. ``axi_clk`` enters on the north edge beside the AXI pins, and its insertion delay is matched to that of ``clk`` at the AXI block: buffers are added at its port until the mean arrival at the register block is within one buffer (about 20 ps at SS) of ``clk``'s at the working configuration, which takes the committed set across. The top's clock gates are the kit's ``ICGx4``, so that each drives the root of its gated tree within the clock slew limit. The partitions' clock pins are reached about their own insertion delay (200 to 300 ps at SS) before the top's flops, so that the registers on both sides of a partition port are clocked together.
 
 M8 and M9 carry the top's power mesh and no signals. M7 straps bridge it to the partitions' M6 supply pins and to the bands. Each partition has M1 and M2 rails with M5 and M6 straps, and M5 straps cross its banks' M4 supply rails. The engine is fed from microbumps over M9, a bump every 40 um in both directions for each rail, the VSS array offset by half a pitch, each a 15 um pad. Sign-off names source points spread across each pad on the M9 straps under it.
 
@@ -244,4 +244,4 @@ An early derate of 0.95 with a late one of 1.113 bounds both the fresh and the a
 Test
 ----
 
-Full scan, with chains kept inside each level: four in each partition, stitched by placement, and at the top three for the ``clk`` domain and one for ``axi_clk``. No chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+Full scan, with chains kept inside each level: four in each partition, stitched by placement, and at the top three for the ``clk`` domain and one for ``axi_clk``. Chains follow the flops in bands 10 um wide, taken alternately one way and back: from west to east in a partition, and from south to north at the top, where a band from west to east would join the west and east bands round the partitions. No chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with the long-life derates and 30 ps of setup uncertainty, on ideal clocks and placement parasitics. Hold before the clock tree is shown for completeness only. Overflow and DRC are not measured before routing. From run 12 on, timing is the sign-off command's, on extracted parasitics with the built clock tree, and hold is given at SS and FF. Area is the placed cell and macro area reported by the layout tool; for the top it includes the four partitions' outlines.
+One row for each run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with the long-life derates and 30 ps of setup uncertainty, on ideal clocks and placement parasitics. Hold before the clock tree is shown for completeness only. Overflow and DRC are not measured before routing. From run 12 on, timing is the sign-off command's, on extracted parasitics with the built clock tree, and hold is given at SS and FF. Rows 51 to 61 and 63 to 69 are trials, whose timing is the layout tool's own (after the tree, or on extracted wires after routing), and a blank cell is a figure that the trial did not reach. Area is the placed cell and macro area reported by the layout tool; for the top it includes the four partitions' outlines.
 
 .. list-table::
    :header-rows: 1
@@ -537,3 +537,193 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 
      - 
      - `Ghost unit redesign <08-ghost-unit-redesign.rst>`_
+   * - 51
+     - deposit
+     - route, trial A: routability-driven placement (stopped)
+     - 
+     - 
+     - 
+     - 497 edges after repair
+     - 111,972 router violations at stop
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 52
+     - deposit
+     - route, trial B: routability, no buffering in the placer (flow's timing)
+     - +8.7 (SS)
+     - 0
+     - +17.1 (SS), +4.4 (FF)
+     - 1 edge
+     - 8,944 router violations
+     - 8,738
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 53
+     - deposit
+     - route, trial C: synthesis without FAx1 (stopped)
+     - 
+     - 
+     - 
+     - 0 edges
+     - 23,956 router violations at stop
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 54
+     - deposit
+     - route, trial D: C and B (stopped)
+     - 
+     - 
+     - 
+     - 0 edges
+     - 22,103 router violations at stop
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 55
+     - deposit
+     - route, trial E: no buffering in the placer, no routability (stopped)
+     - 
+     - 
+     - 
+     - 0 edges
+     - 13,818 router violations at stop
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 56
+     - deposit
+     - route, trial F: B and repair of failing paths only (flow's timing)
+     - -46.6 (SS)
+     - -0.19
+     - +16.7 (SS), -2.6 (FF)
+     - 0 edges
+     - 7,977 router violations
+     - 8,131
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 57
+     - deposit
+     - route, trial G: F without partial blockages
+     - 
+     - 
+     - 
+     - 7,672 edges
+     - 160,440 router violations
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 58
+     - deposit
+     - route, trial H: F at density 0.56 (stopped)
+     - 
+     - 
+     - 
+     - 30 edges
+     - 16,533 router violations at stop
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 59
+     - deposit
+     - route, trial I: F without register spreading (stopped, placement equal to F)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 60
+     - deposit
+     - route, trial J: F with drain regions (stopped)
+     - 
+     - 
+     - 
+     - 26 edges
+     - 95,880 router violations at stop
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 61
+     - deposit
+     - detailed route of F's global routes with wires off the tracks
+     - 
+     - 
+     - 
+     - 
+     - 12,379 router violations
+     - 
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 62
+     - deposit
+     - F with trunk layers; route, GDS and whole sign-off
+     - -52.1 (SS)
+     - -0.19
+     - +25.8 (SS), +4.8 (FF)
+     - 0 edges
+     - 10,143 router markers, 782 deck markers, 519 LVS shorts
+     - 8,104
+     - `Partition placement without the placer's buffering <09-partition-placement-repair.rst>`_
+   * - 63
+     - greywacke
+     - clock tree on the redesigned ghost unit, as before
+     - -132.7 (SS)
+     - -14.4
+     - -224.9 (SS)
+     - n/a
+     - n/a
+     - 
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 64
+     - greywacke
+     - clock tree, clock gates ICGx4, axi_clk matched
+     - -64.4 (SS)
+     - -0.39
+     - -67.5 (SS), -73.8 (FF)
+     - n/a
+     - n/a
+     - 
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 65
+     - greywacke
+     - clock tree, bands 20 and 59 um
+     - -65.7 (SS)
+     - -2.37
+     - -89.2 (SS)
+     - n/a
+     - n/a
+     - 
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 66
+     - greywacke
+     - clock tree, bands 20 and 59 um, leaf clusters of 25 um
+     - -52.3 (SS)
+     - -1.27
+     - -94.1 (SS)
+     - n/a
+     - n/a
+     - 
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 67
+     - greywacke
+     - clock tree, regions released, no slew repair behind it
+     - -145.6 (SS)
+     - -0.64
+     - +22.6 (SS), +4.4 (FF)
+     - n/a
+     - n/a
+     - 60,824
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 68
+     - greywacke
+     - placement with scan bands from south to north; clock tree
+     - -9.3 (SS)
+     - -0.01
+     - +23.4 (SS), +8.0 (FF)
+     - 184,758 edges
+     - n/a
+     - 59,988
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 69
+     - greywacke
+     - as 68, bands 20 and 60 um, channels 12 um; global route only
+     - -31.0 (SS)
+     - -0.16
+     - +23.2 (SS), +2.9 (FF)
+     - 174,092 edges
+     - n/a
+     - 60,974
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_

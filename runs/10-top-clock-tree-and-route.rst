@@ -1,0 +1,58 @@
+Top clock tree and first route
+==============================
+
+The top had not been taken past placement. With the redesigned ghost unit (30,184 cells in synthesis) it places at 87% of the core, 77 points of which are the partitions' outlines, with a placed WNS of +34.8 to +54.5 ps at SS. These trials took it through the clock tree and into routing, each from the placed database of the one before, and found four faults of the flow and one of the floorplan.
+
+Clock tree
+----------
+
+The first tree spread the flops' clock arrivals over 372 ps at SS, with clock slews up to 276 ps at registers, 66.8 mm of clock wire, and hold misses of 268 ns in total. Sorting the flops by place and arrival showed the east band's flops at 430 to 612 ps and the west band's at 445 to 483 ps, with the register block on ``axi_clk`` at 204 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - change
+     - flops' spread at SS
+     - largest clock slew
+   * - none (first tree)
+     - 
+     - 372 ps
+     - 270.6 ps
+   * - the clock gates' ``ICGx1`` drove each gated tree's root buffer at 155 ps slew; ``axi_clk`` had its own tree, 260 ps ahead of ``clk``
+     - clock gates sized to ``ICGx4`` before the tree; buffers at the ``axi_clk`` port until its registers are within one buffer of ``clk`` at the working configuration (eight buffers)
+     - 129 ps
+     - 309.9 ps
+   * - the east band's placement region closed its box to every cell outside it, the tree's buffers included, so the leaf buffers of 5,000 flops stood in the channel at x 263 to 279 um
+     - the regions are released before the tree
+     - 25 ps
+     - 38.9 ps
+
+The partitions' clock pins then arrive at 123 to 145 ps, ahead of the top's flops (333 to 353 ps) by about the partitions' own insertion delay, as the plan has it.
+
+Repair behind the tree
+----------------------
+
+The stock sequence of slew repair, timing repair and slew repair again ruined the tree it followed: slew repair took 15,257 to 48,204 nets as meeting their limits too narrowly for what routing may add, inserted 44,000 to 95,000 buffers, filled the core to 95 to 97%, and left clock slews of 691 to 1,348 ps. Only 111 pins broke the slew limit after placement. The top now leaves slew and load repair to the repair on extracted wires (``tree_repair_limits``). Behind the tree, timing repair alone then gives setup -98.8 ps at SS (TNS -0.49 ns, worst from the last scan flop of ``u_deposit0`` to the ``scan_out[2]`` port), hold +20.4 ps at SS and +8.0 ps at FF, at 88% of the core (run 70).
+
+Scan chains
+-----------
+
+Global routing of the first trials overflowed by hundreds of thousands of gcell edges. Of the 3,594 nets crossing x = 90 um, where only the horizontal channel is open, 2,894 were scan connections: the chains ran in bands from west to east, as in the partition, so every band's chain went from the west band to the east band round the partitions and back. The top's bands now run from south to north (``scan_band_axis x``), and 6 scan nets cross there.
+
+Routing
+-------
+
+Global routing still ends far short. On run 70, 38% of the die asks for more than detailed routing can fill, 177,767 gcell edges are short, and the worst gcell is at 2,414% next to the east partitions' east edges. The final report of one trial gives the reason by layer:
+
+::
+
+    Layer         Resource        Demand        Usage (%)
+    M2              644842        321503           49.86%
+    M3              900569        780271           86.64%
+    M4              686126        345133           50.30%
+    M5              666621        594212           89.14%
+    M6              474452        234347           49.39%
+    M7             1616807        648048           40.08%
+
+The vertical layers are full in the bands, while the horizontal layers are half used. The placed top's nets span 1,135 mm in y against 406 mm in x; in the bands (82 um of width, 212 um high) M3, M5 and M7 together offer about 1,110 mm of vertical track. Most of the vertical length lies in nets driven by repair buffers, 578 mm in the east band alone: the east band's units, 6,400 um2 of cells and 5,100 of the ghost unit's registers, spread over the band's full height, and so do their long nets. Wider bands and 12 um channels (west 20 um, east 60 um) changed little (174,092 edges short), so the next step is the east units' placement, not the outline.
