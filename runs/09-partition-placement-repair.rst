@@ -122,4 +122,58 @@ Run 62 is that flow with the clock trunks given their layers for the routers (``
      - not run
      - pass: 43 um of trunk wire below M5 (M3 and M4), within the allowance at the pins
 
-The route is still not finished. The partition's sign-off on run 62 is recorded in *Partition sign-off after the placement change*.
+The route is still not finished.
+
+Sign-off
+--------
+
+The whole sign-off ran on run 62 (``signoff run signoff/deposit.toml -j 4``, 20 minutes) and gave ``SIGNOFF FAIL``: 18 checks pass, and the failures were pending rows that no longer fail (coverage, mutants, clock slew, FF hold, the open net) besides the open items below. Those rows are gone from ``signoff/pending``.
+
+::
+
+    FAIL  slack        fail setup/func/SS: -0.052092 ns (at least 0), u_drain_in_buffer.out_data[8]$_DFF_P_/QN
+                       to u_drain_out_buffer.out_data[31]$_DFF_P_/D; 11 of 8767 endpoints miss, by 0.1939 ns in all
+    OPEN  ir           fail drop/VDD: 0.91671 % (at most 0.5), 6.42 mV at clkbuf_leaf_126_clk (108.27, 96.93)
+    OPEN  drc          M4.S.2 492, V5.S.1-2-3 118, M5.S.2 78, M6.S.2 68, V4.S.1-2-3 21, M2.S.6 4, M3.S.6 1
+    FAIL  lvs          fail shorts: 519 shorts: VDD to _04083_ to _04099_ to _04141_, VSS to _00555_ ...
+    PASS  mutants      (survivors: u_drain_out_buffer.in_valid stuck at 1 in 'skid_valid | in_valid';
+                       u_drain_in_buffer.u_main_gate.force_open stuck at 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 48
+     - run 62
+   * - setup WNS at SS / TT / FF (ps)
+     - -85.1 (41 endpoints) / +37.0 / +98.9
+     - -52.1 (11 endpoints) / +69.7 / +125.9
+   * - hold WNS at SS / TT / FF (ps)
+     - +8.9 / +4.9 / -1.8
+     - +25.8 / +12.4 / +4.8
+   * - router markers
+     - 29,886
+     - 10,143
+   * - drc markers
+     - 2,633 (36 of 130 windows)
+     - 782
+   * - LVS shorts / opens
+     - 565 / 1
+     - 519 / 0
+   * - IR drop VDD / VSS
+     - 0.821% / under 0.5%
+     - 0.917% / under 0.5%
+   * - clock slew, port skew
+     - 51.8 ps at TT
+     - 36.3 ps, 14.6 ps
+   * - data slew at SS
+     - 834 pins over 90 ps
+     - 362 pins over 90 ps
+   * - power at TT
+     - 36.5 mW
+     - 33.6 mW
+   * - coverage, mutants, gatesim
+     - not run (the sparse run failed)
+     - pass (two surviving mutants, given to the bench)
+
+The IR drop rose as the route changed and is still worst at clock leaf buffers along the north banks, where the M5 and M6 straps are the partition's only supply above the banks. The two mutant survivors need better tests, which are open.
