@@ -15,7 +15,7 @@ read_liberty $regfile_lib
 # register is timed with the top's clock tree and its own.
 read_verilog $::env(BLOCK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design greywacke
+link_design -hier greywacke
 
 # PARASITICS
 read_spef $::env(TOP_SPEF)
