@@ -8,13 +8,18 @@ import klayout.db as db
 platform = os.environ["PLATFORM_DIR"]
 
 # LAYOUT OF THE ROUTED DEF
-# The platform's technology file gives the layer map. Its LEF paths count from the DEF's
-# folder, and a DEF read from elsewhere loses its vias with only a warning, so every LEF is
-# named here by its full path.
+# The platform's technology file gives the layer map. LEF paths count from the DEF's folder,
+# and a DEF read from elsewhere loses its vias, or a hardened block its size, with only a
+# warning, so every LEF is named here by its full path.
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+lef_files = [os.path.abspath(path) for path in lefs.split()]
+missing = [path for path in lef_files if not os.path.isfile(path)]
+if missing:
+    print(f"gds: no LEF at {', '.join(missing)}")
+    sys.exit(1)
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
