@@ -47,11 +47,36 @@ lef = "$deposit_views/deposit.lef"
 gds = "build/deposit/final.gds"
 lib = { slow = "$deposit_views/deposit_ss.lib", typical = "$deposit_views/deposit_tt.lib", fast = "$deposit_views/deposit_ff.lib" }
 
-# UNREAD PORTS
+# UNREAD PORTS AND CONSTANT OUTPUTS
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the register block ignores AXI4-Lite protection, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "no register has a field in bits 30 to 27, and writes to unlisted fields are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[0]", "in_data[32]", "in_data[64]"]
+reason = "the lowest fraction bit of each position is used on neither level: the coarse fraction is bits 11:2 and the fine fraction bits 10:1"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]", "in_data[124]", "in_data[125]", "in_data[126]"]
+reason = "tag bits 6:0 are ignored, as the interface specification states"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states"
 
 # SCAN
 [[inserted]]
