@@ -19,11 +19,6 @@ module reset_synchronizer (
     end
   end
 
-  // The bypass is kept as a net of its own, so that synthesis cannot fold it into the logic
-  // behind it; with test_mode held low the raw reset then reaches nothing but the two stages.
-  (* keep *) logic bypassed;
-
-  assign bypassed = test_mode ? reset_n_in : second;
-  assign reset_n_out = bypassed;
+  assign reset_n_out = test_mode ? reset_n_in : second;
 
 endmodule
