@@ -178,7 +178,7 @@ $(BUILD)/$1/gds.hash: $(BUILD)/$1/final.odb $$($1_GDS_BLOCKS) FORCE
 
 $(BUILD)/$1/final.gds: $(BUILD)/$1/gds.hash
 	PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) flow/gds.py -rd def_file=$(BUILD)/$1/final.def -rd gds_file=$$@ \
-		-rd top=$1 -rd lefs="$(KIT_LEFS) $$($1_LAYOUT_LEFS)" -rd cells="$(KIT_GDS) $$($1_GDS_BLOCKS)" \
+		-rd top=$1 -rd lefs="$(KIT_LEFS) $$($1_LAYOUT_LEFS)" -rd cells="$(KIT_GDS)" -rd blocks="$$($1_GDS_BLOCKS)" \
 		-rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		> $(BUILD)/$1/gds.log 2>&1 || { tail -20 $(BUILD)/$1/gds.log; exit 1; }
 endef

@@ -1,10 +1,11 @@
 import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
-# def_file, gds_file, top, lefs, cells and allow_empty are set by KLayout's -rd options.
+# def_file, gds_file, top, lefs, cells, blocks and allow_empty are set by KLayout's -rd options.
 platform = os.environ["PLATFORM_DIR"]
 
 # LAYOUT OF THE ROUTED DEF
@@ -32,8 +33,29 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+kit_cells = set()
 for path in cells.split():
+    kit = db.Layout()
+    kit.read(path)
+    kit_cells.update(cell.name for cell in kit.each_cell())
     layout.read(path)
+
+# HARDENED BLOCKS
+# A block's own vias carry the same names as the top's but other shapes, and a plain read
+# would merge the two. Every cell of the block but its top, the kit's cells and the black
+# boxes takes the block's name as a prefix first.
+for path in blocks.split():
+    part = db.Layout()
+    part.read(path)
+    for part_top in part.top_cells():
+        for cell in part.each_cell():
+            kept = cell.cell_index() == part_top.cell_index() or cell.name in kit_cells
+            if not kept and not re.fullmatch(allow_empty, cell.name):
+                cell.name = f"{part_top.name}_{cell.name}"
+    with tempfile.TemporaryDirectory() as folder:
+        renamed = os.path.join(folder, "block.gds")
+        part.write(renamed)
+        layout.read(renamed)
 
 merged = db.Layout()
 merged.dbu = layout.dbu
