@@ -56,3 +56,22 @@ Global routing still ends far short. On run 70, 38% of the die asks for more tha
     M7             1616807        648048           40.08%
 
 The vertical layers are full in the bands, while the horizontal layers are half used. The placed top's nets span 1,135 mm in y against 406 mm in x; in the bands (82 um of width, 212 um high) M3, M5 and M7 together offer about 1,110 mm of vertical track. Most of the vertical length lies in nets driven by repair buffers, 578 mm in the east band alone: the east band's units, 6,400 um2 of cells and 5,100 of the ghost unit's registers, spread over the band's full height, and so do their long nets. Wider bands and 12 um channels (west 20 um, east 60 um) changed little (174,092 edges short), so the next step is the east units' placement, not the outline.
+
+Detailed routing
+----------------
+
+Run 70 took the flow to GDS. Detailed routing gives up after its first pass, since 83,860 nets meet in far more places than its rounds can part:
+
+::
+
+    [WARNING DRT-9910] 901242 violations are left after 0 rounds; this layout does not close.
+    Violations left: 311389 Short on M7, 83029 DeadEnd, 76711 Short on M6, 73208 Short on M5,
+    49716 Short on M3, 32119 Lef58EolKeepOut on M6, 26998 Lef58EolKeepOut on M5, ...
+
+The top now stops detailed routing after 20 minutes and runs no repair on the extracted wires, which would route again on top of it (``route_time_limit``, ``routed_repair``). Its sign-off was stopped after three faults of the run's own making had shown:
+
+- The crossing check found the raw ``axi_rst_n`` reaching 1,070 registers of the register block. Synthesis builds the reset synchronizer's test bypass, ``test_mode ? reset_n_in : second``, as an AO222 with the consensus term ``reset_n_in & second``, so with ``test_mode`` held low the raw reset still reaches the logic behind it. Keeping the bypass as a net of its own (run 71) kept the net but not the mux, and was taken out again. The fault stays open; the bypass needs a gate that synthesis keeps, such as the kit's AO22 and inverter behind the wrapper.
+- The GDS merge looked for the partition's abstract LEF relative to the DEF's folder, did not find it, and drew each partition as a dummy macro without a size, so the mirrored south partitions stood one partition height too low. LEF paths are now absolute, and a missing LEF stops the merge.
+- The structure check listed 18 inputs that the design does not read and 4 constant outputs, each explained by the interface specification; they are now listed in the configuration with their reasons.
+
+Run 71 is run 70 with these changes. Its route gives up at 800,502 violations, and the whole sign-off ran on it. The partition is drawn in the top's GDS at its places, but its via cells carried the top's names and were merged with the top's, so LVS found the partition not drawn as in its own GDS; the merge now renames a block's own cells (not yet run through the sign-off).

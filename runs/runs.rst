@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with the long-life derates and 30 ps of setup uncertainty, on ideal clocks and placement parasitics. Hold before the clock tree is shown for completeness only. Overflow and DRC are not measured before routing. From run 12 on, timing is the sign-off command's, on extracted parasitics with the built clock tree, and hold is given at SS and FF. Rows 51 to 61 and 63 to 69 are trials, whose timing is the layout tool's own (after the tree, or on extracted wires after routing), and a blank cell is a figure that the trial did not reach. Area is the placed cell and macro area reported by the layout tool; for the top it includes the four partitions' outlines.
+One row for each run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with the long-life derates and 30 ps of setup uncertainty, on ideal clocks and placement parasitics. Hold before the clock tree is shown for completeness only. Overflow and DRC are not measured before routing. From run 12 on, timing is the sign-off command's, on extracted parasitics with the built clock tree, and hold is given at SS and FF. Rows 51 to 61 and 63 to 70 are trials or stopped runs, whose timing is the layout tool's own (after the tree, or on extracted wires after routing), and a blank cell is a figure that the trial did not reach. Area is the placed cell and macro area reported by the layout tool; for the top it includes the four partitions' outlines.
 
 .. list-table::
    :header-rows: 1
@@ -726,4 +726,24 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 174,092 edges
      - n/a
      - 60,974
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 70
+     - greywacke
+     - as 68 with the flow's settings; route stopped by the router, GDS; sign-off stopped after LVS found the GDS fault
+     - -95.6 (SS)
+     - -3.18
+     - -60.0 (SS), -79.4 (FF)
+     - 177,767 edges
+     - 901,242 router violations
+     - 62,560
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 71
+     - greywacke
+     - the synchronizer's bypass kept, absolute LEF paths in the GDS merge; route, GDS and whole sign-off
+     - @71_WNS@
+     - @71_TNS@
+     - @71_HOLD@
+     - @71_OVF@
+     - @71_DRC@
+     - 60,856
      - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
