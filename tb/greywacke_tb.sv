@@ -109,6 +109,8 @@ module greywacke_tb;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int READY_LIMIT = 170;                // bank clear of 160 cycles plus the release
   localparam int TILE_BEATS = 288;
+  localparam int HELD_RECORDS = 3;                 // scatter records left by a stopped ghost unit
+  localparam int HOLD_CYCLES = 1000;               // four cycles a beat for a full ring, and more
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -286,6 +288,14 @@ module greywacke_tb;
   logic        held_first = 1'b0;
   logic        held_last = 1'b0;
 
+  // cut tile records and the ghost unit's work, for the output hold
+  int          ring_beats = 0;                    // tile beats since the last frame-end record
+  longint      ring_first_cycle = 0;              // transfer of the first of them
+  bit          cut_open = 1'b0;                   // a tile record was cut and has not opened again
+  int          cut_scatter_records = 0;           // scatter records since that cut
+  bit          reopen_check = 1'b0;               // judge the next tile record that opens again
+  int          released_transfers = 0;            // record port transfers since the hold ended
+
   int lane_x [TILE_BEATS * 8];
   int lane_y [TILE_BEATS * 8];
   int lane_z [TILE_BEATS * 8];
@@ -329,6 +339,9 @@ module greywacke_tb;
     tile_records = 0;
     frames_since_reset = 0;
     out_hold = 1'b0;
+    ring_beats = 0;
+    cut_open = 1'b0;
+    reopen_check = 1'b0;
   endfunction
 
   function automatic void compare_frame();
@@ -407,10 +420,24 @@ module greywacke_tb;
         beat_index = int'(lane[4][8:0]);
         tile_cells_set = 0;
         tile_records++;
+        // The first two transfers after the hold were queued before it, so a record that
+        // opens among them is not judged.
+        if (cut_open && reopen_check && released_transfers > 2) begin
+          if (cut_scatter_records < HELD_RECORDS)
+            report_error($sformatf("tile record opens again at beat %0d after %0d scatter records since its cut, fewer than the %0d that waited",
+                                   beat_index, cut_scatter_records, HELD_RECORDS));
+          else
+            $display("NOTE cycle %0d: tile record opens again at beat %0d after %0d scatter records", cycle, beat_index,
+                     cut_scatter_records);
+          reopen_check = 1'b0;
+        end
+        cut_open = 1'b0;
       end
       2'd1: begin
         if (last)
           report_error("scatter header with out_last");
+        if (cut_open)
+          cut_scatter_records++;
         for (int i = 1; i < 8; i++) begin
           scatter_header[i] = lane[i];
           x = $signed(lane[i][29:20]);
@@ -426,6 +453,7 @@ module greywacke_tb;
           report_error("frame-end record without out_last");
         frames_since_reset++;
         frame_events++;
+        ring_beats = 0;
         if (lane[1] != frames_since_reset)
           report_error($sformatf("frame-end record counts %0d frames, expected %0d", lane[1], frames_since_reset));
         compare_frame();
@@ -456,6 +484,15 @@ module greywacke_tb;
         // A tile record may be cut short, but beat 287 always ends it.
         if (beat_index == TILE_BEATS - 1 && !last)
           report_error($sformatf("out_last is %0d on tile beat %0d", last, beat_index));
+        // The zero beat that ends a cut record is not a beat of the tile.
+        if (last && beat_index != TILE_BEATS - 1) begin
+          cut_open = 1'b1;
+          cut_scatter_records = 0;
+        end else begin
+          if (ring_beats == 0)
+            ring_first_cycle = cycle;
+          ring_beats++;
+        end
         for (int s = 0; s < 8; s++) begin
           index = 8 * beat_index + s;
           if ((lane_x[index] % 11 == 0 || lane_y[index] % 11 == 0 || lane_z[index] % 15 == 0) && lane[s] != 0)
@@ -493,8 +530,10 @@ module greywacke_tb;
         report_error("out_valid fell before its beat was taken");
       else if (out_hold && (out_data != held_data || out_first != held_first || out_last != held_last))
         report_error("out_data changed while out_valid waited for out_ready");
-      if (out_valid && out_ready)
+      if (out_valid && out_ready) begin
+        released_transfers++;
         take_beat(out_data, out_first, out_last);
+      end
       out_hold = out_valid && !out_ready;
       held_data = out_data;
       held_first = out_first;
@@ -1051,6 +1090,43 @@ module greywacke_tb;
     out_ready_mode = READY_ALWAYS;
     in_bursts = 1'b0;
     check_register(FRAME_COUNT, 32'd3);
+
+    hold_dense_tile(48 + int'(draw(order_random) % 17));
+    check_register(FRAME_COUNT, 32'd5);
+  endtask
+
+  // The output is held in the first tile of a dense frame until the ghost unit stops. The ring
+  // is empty at the frame's start, because a frame-end record waits for every record of its
+  // frame, and the processor reads at most one word a cycle, so the beats taken less a quarter
+  // of the cycles since the first are still in the ring. Any 24 beats of a tile hold at least
+  // 40 halo cells, and one particle a cell leaves charge in them, which is more than three
+  // records take. A stopped processor leaves both outbox records and the full record of the
+  // builder that waits for room, so after the release the tile record must be cut and must send
+  // at least three scatter records before it opens again.
+  task automatic hold_dense_tile(int hold_beat);
+    int work;
+    int waited = 0;
+
+    load_case("sparse");
+    apply_config(0);
+    send_frame(0);
+    while (ring_beats <= hold_beat && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    work = ring_beats - int'((cycle - ring_first_cycle + 2) / 4) - 1;
+    $display("NOTE cycle %0d: output held after tile beat %0d, at least %0d beats in the ring", cycle, ring_beats - 1,
+             work);
+    if (work < 24)
+      report_error($sformatf("only %0d beats known to be in the ring at the hold", work));
+    out_ready_mode = READY_LOW;
+    repeat (HOLD_CYCLES) @(posedge clk);
+    out_ready_mode = READY_ALWAYS;
+    released_transfers = 0;
+    reopen_check = 1'b1;
+    wait_frames();
+    if (reopen_check)
+      report_error("no tile record opened again after the hold");
   endtask
 
   task automatic test_registers();
