@@ -1091,7 +1091,7 @@ module greywacke_tb;
     in_bursts = 1'b0;
     check_register(FRAME_COUNT, 32'd3);
 
-    hold_dense_tile(48 + int'(draw(order_random) % 17));
+    hold_dense_tile(64 + int'(draw(order_random) % 8));
     check_register(FRAME_COUNT, 32'd5);
   endtask
 
@@ -1099,10 +1099,13 @@ module greywacke_tb;
   // is empty at the frame's start, because a frame-end record waits for every record of its
   // frame, and the processor reads at most one word a cycle, so the beats taken less a quarter
   // of the cycles since the first are still in the ring. Any 24 beats of a tile hold at least
-  // 40 halo cells, and one particle a cell leaves charge in them, which is more than three
-  // records take. A stopped processor leaves both outbox records and the full record of the
-  // builder that waits for room, so after the release the tile record must be cut and must send
-  // at least three scatter records before it opens again.
+  // 40 halo cells, which one particle a cell fills with charge, while the outbox and the three
+  // builders hold at most 35 values, so the processor must stop. It then leaves both outbox
+  // records and the full record of the builder that waits for room, so after the release the
+  // tile record must be cut and must send at least three scatter records before it opens again.
+  // The hold falls in beats 64 to 71, so that the drain has queued the tile's next beat behind
+  // the formatter by the cut at beat 72. With that beat late, the formatter goes on sending
+  // records and the count shows nothing.
   task automatic hold_dense_tile(int hold_beat);
     int work;
     int waited = 0;
