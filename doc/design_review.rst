@@ -165,7 +165,7 @@ The ring and processor of R14 change the architecture of the ghost unit, so its 
      - high
      - Cutting a tile record costs the port two beats and delays the beats behind it. A cut in the first 72 beats delays the next tile's deposits, and so does a ring still full of the last tile. A builder that first closed and then moved its record cost the processor two cycles a record, about 250 cycles a tile, which left the ring full at the start of the next fine tile (its first 72 beats took 324 cycles instead of about 160).
      - Cuts wait for two ready records, send up to four, and never fall in the first 72 beats unless the ring is full. A builder hands its record over in the step that needs the room, so a tile takes 1,200 to 1,330 cycles of processing at one particle a cell (1,770 beside a patch) against about 1,470 between tiles.
-     - ``sparse`` (0.9620), ``workload`` (0.9965); cases written outside the bench's cases with six fine tiles and six coarse tiles beside a patch at one particle a cell (0.9591 and 0.9586)
+     - ``sparse`` (0.9620), ``workload`` (0.9965); ``stall`` (output held in a dense tile until the ghost unit stops, then at least three scatter records after the cut); cases written outside the bench's cases with six fine tiles and six coarse tiles beside a patch at one particle a cell (0.9591 and 0.9586)
    * - G5
      - low
      - A restriction parent is sent as two shares (the odd cells of one slab and the even cells of the next), 784 values for a dense fine tile instead of 441.

@@ -537,3 +537,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 
      - 
      - `Ghost unit redesign <08-ghost-unit-redesign.rst>`_
+   * - 51
+     - both
+     - bench: output held in a dense tile in ``stall``; mutants 30 of 30 and 19 of 20 at the top, 28 of 30 and 20 of 20 in the partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Mutant survivors <09-mutant-survivors.rst>`_
