@@ -747,3 +747,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - @71_DRC@
      - 60,856
      - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
+   * - 72
+     - both
+     - bench: output held in a dense tile in ``stall``; mutants 30 of 30 and 19 of 20 at the top, 28 of 30 and 20 of 20 in the partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Mutant survivors <11-mutant-survivors.rst>`_
