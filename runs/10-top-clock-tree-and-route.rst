@@ -75,3 +75,48 @@ The top now stops detailed routing after 20 minutes and runs no repair on the ex
 - The structure check listed 18 inputs that the design does not read and 4 constant outputs, each explained by the interface specification; they are now listed in the configuration with their reasons.
 
 Run 71 is run 70 with these changes. Its route gives up at 800,502 violations, and the whole sign-off ran on it. The partition is drawn in the top's GDS at its places, but its via cells carried the top's names and were merged with the top's, so LVS found the partition not drawn as in its own GDS; the merge now renames a block's own cells (not yet run through the sign-off).
+
+Sign-off of run 71
+------------------
+
+The whole sign-off ran on run 71 (``signoff run signoff/greywacke.toml -j 4``, 56 minutes) and gave ``SIGNOFF FAIL``: 14 checks pass (lock, placement, size, structure, design, grid, macros, equiv, rtl, coverage, bench, gatesim, mutants, goals).
+
+::
+
+    FAIL  crossings    fail reset/rst_n: axi_rst_n to u_register_block.address_held: stage 1 of 2 ...
+    FAIL  routing      fail opens: 2569 of 65025 signal nets open; 108,569 router markers
+    FAIL  drc          40,987 markers (M5.S.2 8,080, M4.S.2 5,198, ...); gds/cells: deposit is not drawn as in its library
+    FAIL  lvs          the connections were not traced, since the cells differ
+    ERROR slack        [ERROR STA-1670] parasitics/SS.spef line 1040045, syntax error
+
+The sign-off's extraction of the unfinished route wrote a D_NET with an empty ``*CONN`` section, for a net from ``u_deposit1``'s ``drain_out_data[71]`` to two hold buffers, and its timer stopped there, so slack, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, power and IR did not run. This stands in ``signoff/pending`` as a fault of the command, with flat timing in its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 71
+   * - placed WNS at SS (ideal clocks)
+     - +63.1 ps
+   * - flow's timing on extracted wires, setup / hold at SS
+     - -74.8 ps / -37.5 ps
+   * - flow's timing, hold at FF
+     - -26.2 ps
+   * - flat timing, setup and hold at SS (``make flat-timing``)
+     - -56.8 ps (TNS -3.38 ns) and -37.5 ps
+   * - flat timing, setup and hold at FF
+     - +99.8 ps and -26.2 ps (TNS -1.51 ns)
+   * - clock spread at SS among the top's flops, largest clock slew
+     - 97.7 ps, 85.0 ps (the flow's report)
+   * - router violations / markers
+     - 800,502 / 108,569, and 2,569 open nets
+   * - drc markers
+     - 40,987
+   * - SLVT share, utilization (``make layout-figures``)
+     - 22.1% of cells; 87.7% of the core, 54.3% of the core outside the partitions and banks
+   * - clock layer check (``make clock-layers``)
+     - fails on 3 trunk nets left short or unrouted
+   * - scan shift (``make greywacke-scan``)
+     - pass, 20 chains of 1,003 to 3,032 flops
+
+Not run or not known: the top's IR drop and so the IR split between the levels (``scripts/ir_split.py`` fails for want of it), and LVS of the merged GDS with the partition's cells renamed. Run 71 was built with the kept bypass net in the reset synchronizer, which was then taken out again, so the repository now builds the top without it.
