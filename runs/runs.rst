@@ -740,11 +740,11 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
    * - 71
      - greywacke
      - the synchronizer's bypass kept, absolute LEF paths in the GDS merge; route, GDS and whole sign-off
-     - @71_WNS@
-     - @71_TNS@
-     - @71_HOLD@
-     - @71_OVF@
-     - @71_DRC@
+     - -74.8 (SS, the layout tool's; the sign-off's timing did not run)
+     - -6.46
+     - -37.5 (SS), -26.2 (FF)
+     - 190,460 edges
+     - 108,569 router markers, 40,987 deck markers, LVS not traced
      - 60,856
      - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
    * - 72
