@@ -59,12 +59,12 @@ First review
      - high
      - The top's drop share of 1.75% could not be met with bumps at 40 um and the rails alternating; scaled from a reference grid the drop was about 3.9% with point sources.
      - A bump every 40 um for each rail, sources spread over each 15 um pad, an M8 and M9 mesh, and the split changed to 0.5% in the partition and 2.0% at the top.
-     - sign-off ``ir`` at both levels (not yet run; first full pass)
+     - sign-off ``ir``: the partition's run 62 misses its 0.5% share on VDD (0.917%, listed); the top's run 71 could not run it (listed); the IR split check fails for want of the top's figure
    * - R10
      - high
      - The register file's Liberty charges 1.345 pJ on every edge of both clocks, about 5.7 mW free-running, on top of the specification's 1.8 mW, so the drop runs would see about 3.5 W/mm2.
      - Power and drop use a run-time copy of the view without its power groups, made by a committed script, so each macro counts exactly 1.8 mW.
-     - sign-off ``power`` report of each macro (not yet run; first full pass)
+     - sign-off ``power``: the partition's run 62 (33.6 mW at TT, each macro at 1.8 mW); the top's run 71 could not run it (listed)
    * - R11
      - medium
      - A 12 um west band held about 3,350 flip-flops plus comparators, about 73% utilization before routing growth.
