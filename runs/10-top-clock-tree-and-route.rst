@@ -119,4 +119,6 @@ The sign-off's extraction of the unfinished route wrote a D_NET with an empty ``
    * - scan shift (``make greywacke-scan``)
      - pass, 20 chains of 1,003 to 3,032 flops
 
-Not run or not known: the top's IR drop and so the IR split between the levels (``scripts/ir_split.py`` fails for want of it), and LVS of the merged GDS with the partition's cells renamed. Run 71 was built with the kept bypass net in the reset synchronizer, which was then taken out again, so the repository now builds the top without it.
+The GDS was then merged again with the partition's own cells renamed, and ``signoff run --only lvs,drc -j 8`` ran on it: the partition now stands in the top's GDS as in its own, and LVS traces the unfinished route to 95 shorts (VDD to VSS among them) and 2,465 of 65,027 nets open.
+
+Not run or not known: the top's IR drop and so the IR split between the levels (``scripts/ir_split.py`` fails for want of it). Run 71 was built with the kept bypass net in the reset synchronizer, which was then taken out again, so the repository now builds the top without it.
