@@ -19,6 +19,9 @@ module reset_synchronizer (
     end
   end
 
-  assign reset_n_out = test_mode ? reset_n_in : second;
+  // Bypass for test. A low reset_n_in clears both stages at once, so this equals
+  // test_mode ? reset_n_in : second, without a mux whose synthesis lets the raw reset
+  // reach the logic behind it while test_mode is low.
+  assign reset_n_out = second | (test_mode & reset_n_in);
 
 endmodule
