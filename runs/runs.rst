@@ -757,3 +757,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 
      - 
      - `Mutant survivors <11-mutant-survivors.rst>`_
+   * - 73
+     - greywacke
+     - run 71 with the synchronizer's bypass as an OR; route, GDS; sign-off of structure, crossings, equiv, rtl, placement and LVS
+     - -130.9 (SS, the layout tool's)
+     - -10.39
+     - -36.1 (SS), -60.3 (FF)
+     - 
+     - 825,635 router violations
+     - 
+     - `Top clock tree and first route <10-top-clock-tree-and-route.rst>`_
