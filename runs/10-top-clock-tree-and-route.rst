@@ -126,4 +126,4 @@ Not run or not known: the top's IR drop and so the IR split between the levels (
 Run 73
 ------
 
-A low ``reset_n_in`` clears both stages of the synchronizer at once, so the bypass ``test_mode ? reset_n_in : second`` equals ``second | (test_mode & reset_n_in)`` in every mode. Written so, it synthesizes without a consensus term: the raw reset meets only the two stages' clears and gates that have ``test_mode`` as an input. Run 73 is run 71 with that RTL change, through GDS, and ``signoff run --only structure,crossings,equiv,rtl,placement,lvs -j 8`` passes structure, placement, equiv, rtl and the crossing check (its only failure was the pending row of the old fault, since removed). Its route gives up at 825,635 violations; the layout tool's own timing gives setup -130.9 ps at SS and hold -36.1 ps at SS and -60.3 ps at FF, on that unfinished route. The whole sign-off was not run again on run 73.
+A low ``reset_n_in`` clears both stages of the synchronizer at once, so the bypass ``test_mode ? reset_n_in : second`` equals ``second | (test_mode & reset_n_in)`` in every mode. Written so, it synthesizes without a consensus term: the raw reset meets only the two stages' clears and gates that have ``test_mode`` as an input. Run 73 is run 71 with that RTL change, through GDS, and ``signoff run --only structure,crossings,equiv,rtl,placement,lvs -j 8`` passes structure, placement, equiv, rtl and the crossing check (its only failure was the pending row of the old fault, since removed). LVS traces 143 shorts and 2,405 of 82,414 nets open on its route. Its route gives up at 825,635 violations; the layout tool's own timing gives setup -130.9 ps at SS and hold -36.1 ps at SS and -60.3 ps at FF, on that unfinished route. The whole sign-off was not run again on run 73.
