@@ -90,3 +90,12 @@ Not checked
 
 - Gate-level runs of the bench (sign-off ``gatesim``) were not run with the new hold. ``stall`` passes from four random start states on the RTL, and with seeds 3 to 12.
 - The hold's bound rests on the processor reading at most one word a cycle and on the halo cells of the ``sparse`` tiles holding charge. The bench does not count the halo values it receives in the held tile.
+
+After the reset synchronizer's bypass was written as ``second | (test_mode & reset_n_in)`` (run 73), the top's draw holds a new survivor, seen in CI on commit 2a0ed59 (the bars still pass):
+
+::
+
+    note: survivor 23 (all): rtl/common/reset_synchronizer.sv:25: 'test_mode & reset_n_in' stuck at 0,
+          in the logic of u_drain_reset_sync.reset_n_out
+
+The term acts only with ``test_mode`` high, which the specification holds low in functional operation and the bench never raises. With it stuck at 0 a domain leaves reset two clock edges late in test mode. A run that raises ``test_mode``, releases a reset and looks at a ready port in the next cycle would catch it; that run is not written yet, so the survivor stays listed.
