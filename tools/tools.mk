@@ -4,7 +4,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # LAYOUT
 PNR := laypnr
-PNR_RUN = $(PNR) -exit
+PNR_RUN = LAYOUT_TOOL_SETTINGS=tools/layout_tool.tcl $(PNR) -exit
 # Warnings that the hand-off read-back expects at the top: axi_clk has no path from clk
 # inside the engine, and the chain heads' drain inputs are tied.
 PNR_EXPECTED_WARNINGS := STA-1062 STA-3793
