@@ -28,7 +28,7 @@ greywacke_SDC ?= constraints/greywacke_func.sdc
 greywacke_BLOCK_LEFS := $(BUILD)/deposit/deposit.lef
 greywacke_BLOCK_LIBS := $(BUILD)/deposit/deposit_ss.lib
 
-FLOW_COMMON := flow/open.tcl flow/settings/kit.tcl
+FLOW_COMMON := flow/open.tcl flow/settings/kit.tcl tools/layout_tool.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 REGFILE_LIB := $(KIT)/fakeregfile_128x64.lib
 
@@ -128,7 +128,7 @@ $(BUILD)/deposit/deposit.lef: $(BUILD)/deposit/deposit_ss.lib
 
 # CLOCK TREE, ROUTING AND GDS OF THE PARTITION
 # The clock tree and routing time the slow and fast corners together.
-CORNERS_COMMON := flow/open_corners.tcl flow/reports.tcl flow/settings/kit.tcl
+CORNERS_COMMON := flow/open_corners.tcl flow/reports.tcl flow/settings/kit.tcl tools/layout_tool.tcl
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -2,6 +2,7 @@ source flow/open_corners.tcl
 source flow/reports.tcl
 
 read_db $::env(PLACED)
+layout_tool_settings
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

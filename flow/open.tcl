@@ -16,6 +16,10 @@ read_liberty $regfile_lib
 
 set_dont_use $dont_use_cells
 
+# The layout tool's own settings, if tools.mk names a file of them.
+proc layout_tool_settings {} {}
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} { source $::env(LAYOUT_TOOL_SETTINGS) }
+
 proc save_stage {name} {
     global results
     write_db $results/$name.odb

@@ -1,6 +1,7 @@
 source flow/open.tcl
 
 read_db $::env(FLOORPLAN)
+layout_tool_settings
 sta::redirect_string_begin
 read_sdc $::env(SDC)
 set sdc_messages [sta::redirect_string_end]

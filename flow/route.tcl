@@ -2,6 +2,7 @@ source flow/open_corners.tcl
 source flow/reports.tcl
 
 read_db $::env(CLOCKED)
+layout_tool_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
