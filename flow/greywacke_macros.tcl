@@ -12,15 +12,42 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set master [[ord::get_db] findMaster deposit]
 set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
+# place_macro moves a block up onto the tracks of its pin layers. The west column and the
+# south row are placed first; the east column and the north row then start on the 48 nm
+# track at or below one channel from them, read back, so that rounding never widens a
+# channel beyond its setting (the north band takes what rounding leaves of the core).
+proc place_partition {name x y orient} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+set first_x {}
+set first_y {}
 foreach {name place} $partitions {
     lassign $place column row orient
-    set x [expr {$core_left + $west_band + ($column eq "east" ? $partition_width + $channel : 0)}]
-    # place_macro moves a block up onto the tracks of its pin layers, so the north row starts
-    # on the 48 nm track below the north band.
-    set y [expr {$row eq "north" ? floor(($core_top - $north_band - $partition_height) / 0.048) * 0.048 : $core_bottom}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    [$block findInst $name] setPlacementStatus LOCKED
+    if {$column eq "west" && $row eq "south"} {
+        lassign [place_partition $name [expr {$core_left + $west_band}] $core_bottom $orient] first_x first_y
+    }
 }
+if {$first_x eq ""} { error "partitions: none stands west and south" }
+set east_x [expr {floor(($first_x + $partition_width + $channel) / 0.048) * 0.048}]
+set north_y [expr {floor(($first_y + $partition_height + $channel) / 0.048) * 0.048}]
+foreach {name place} $partitions {
+    lassign $place column row orient
+    if {$column eq "west" && $row eq "south"} continue
+    set x [expr {$column eq "east" ? $east_x : $first_x}]
+    set y [expr {$row eq "north" ? $north_y : $first_y}]
+    lassign [place_partition $name $x $y $orient] placed_x placed_y
+    if {abs($placed_x - $x) > 0.001 || abs($placed_y - $y) > 0.001} {
+        error "partitions: $name moved from ($x, $y) to ($placed_x, $placed_y) um"
+    }
+}
+puts [format "partitions: channels %.3f um between the columns and %.3f um between the rows, north band %.3f um" \
+    [expr {$east_x - $first_x - $partition_width}] [expr {$north_y - $first_y - $partition_height}] \
+    [expr {$core_top - $north_y - $partition_height}]]
 
 # GHOST BANKS
 # Two columns of two against the east core edge, above the out_ pins, which are centred on
@@ -42,7 +69,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $regfile_master} { dict set bank_by_name [$inst getName] $inst }
 }
 set names [lsort -dictionary [dict keys $bank_by_name]]
-set channel_middle [expr {$core_bottom + $partition_height + $channel / 2}]
+set channel_middle [expr {($first_y + $partition_height + $north_y) / 2}]
 set stack_bottom [expr {$channel_middle + $out_pin_span / 2 + 2 * [lindex $bank_halo 1]}]
 set columns [list [expr {$core_right - 2 * $bank_width - $ghost_bank_gap}] [expr {$core_right - $bank_width}]]
 set index 0
@@ -59,14 +86,14 @@ foreach name $names {
 # committed configuration on its way from the west band to the ghost unit. Soft blockages
 # keep the placer's logic in the bands, and leave the channels to the buffers that repair
 # puts there.
-set column_gap_left [expr {$core_left + $west_band + $partition_width}]
-set row_gap_bottom [expr {$core_bottom + $partition_height}]
-set row_gap_top [expr {floor(($core_top - $north_band - $partition_height) / 0.048) * 0.048}]
+set column_gap_left [expr {$first_x + $partition_width}]
+set row_gap_bottom [expr {$first_y + $partition_height}]
+set row_gap_top $north_y
 set north_row_top [expr {$row_gap_top + $partition_height}]
 set channels [list \
-    [list $column_gap_left $core_bottom [expr {$column_gap_left + $channel}] $north_row_top] \
-    [list [expr {$core_left + $west_band}] $row_gap_bottom [expr {$core_right - $east_band}] $row_gap_top] \
-    [list [expr {$core_left + $west_band}] $north_row_top [expr {$core_right - $east_band}] $core_top]]
+    [list $column_gap_left $core_bottom $east_x $north_row_top] \
+    [list $first_x $row_gap_bottom [expr {$core_right - $east_band}] $row_gap_top] \
+    [list $first_x $north_row_top [expr {$core_right - $east_band}] $core_top]]
 foreach box $channels {
     lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
