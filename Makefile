@@ -295,6 +295,23 @@ $(HANDOFF_LOGS)/greywacke_checks.txt: $(BUILD)/greywacke/final.odb $(BUILD)/grey
 	@cat $(HANDOFF_LOGS)/greywacke_views.log $(HANDOFF_LOGS)/greywacke_hier.log $(HANDOFF_LOGS)/greywacke_gds.log \
 		| grep -h "^ok\|^MISS\|PASS\|FAIL" > $@
 
+# BUMP SOURCES
+# Sign-off reads the top's bumps from signoff/greywacke.sources.toml in the checkout, so the
+# file is generated from the routed DEF and committed. The check writes it afresh and fails
+# where the committed copy differs, as it did on the copy written for the first outline,
+# whose bumps covered 294 x 185 um of the 373 x 249 um die (run 89).
+SOURCES_FILE := signoff/greywacke.sources.toml
+.PHONY: greywacke-sources greywacke-sources-check
+greywacke-sources: $(BUILD)/greywacke/final.odb
+	python3 signoff/bump_sources.py $(BUILD)/greywacke/final.def $(SOURCES_FILE)
+
+greywacke-sources-check: $(BUILD)/greywacke/final.odb
+	@mkdir -p $(BUILD)/checks/sources
+	python3 signoff/bump_sources.py $(BUILD)/greywacke/final.def $(BUILD)/checks/sources/greywacke.sources.toml
+	@cmp -s $(BUILD)/checks/sources/greywacke.sources.toml $(SOURCES_FILE) \
+		&& echo "SOURCES PASS: $(SOURCES_FILE) matches the routed DEF" \
+		|| { echo "SOURCES FAIL: $(SOURCES_FILE) differs from the bumps of the routed DEF (make greywacke-sources)"; exit 1; }
+
 include tools/equivalence/equivalence.mk
 
 FORCE:
@@ -544,5 +561,5 @@ signoff: deposit-gds deposit-abstract-routed greywacke-gds
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: fourstate latency deposit-scan greywacke-scan flat-timing clock-layers layout-figures
+own-checks: fourstate latency deposit-scan greywacke-scan flat-timing clock-layers layout-figures greywacke-sources-check
 	python3 scripts/ir_split.py $(SIGNOFF_DIR)/deposit/report.json $(SIGNOFF_DIR)/greywacke/report.json
