@@ -192,9 +192,9 @@ Each partition is drawn at 54% starting utilization of its core, from its synthe
 The top's bands follow from its content. It synthesizes to 30,184 cells of its own, well over the first estimate of 17,000, and about 10,200 of them are registers, most in the ghost unit and the drain merge:
 
 - The four partitions sit in a 2 x 2 grid. The north row is placed R0 and the south row MX, so the two rows mirror about the horizontal channel.
-- Channels between partitions are 12 um wide, the limit. They carry the particle buses of ``u_deposit1`` and ``u_deposit3`` and their repeaters, and soft placement blockages keep other logic out of them.
+- Channels between partitions are at most 12 um wide, the limit: the west column and the south row are placed first, and the east column and the north row start on the 48 nm track at or below 12 um from them, so the channels are 11.96 and 11.98 um and the north band takes what the outline's rounding leaves (12.30 um, run 94). They carry the particle buses of ``u_deposit1`` and ``u_deposit3`` and their repeaters, and soft placement blockages keep other logic out of them.
 - The west band (40 um) holds the skid buffer, the router and the dispatch, with the AXI4-Lite block and the working configuration under the AXI pins. Its corner by the horizontal channel, where the particle buses of all four partitions and the configuration leave, is the worst place at global route. A band of 50 um relieved it there (run 86), but the east band of 87 um left beside it did not route (run 88).
-- A north band (12 um) above the north row carries the working configuration (467 bits of boxes, fine offset and enables, the core's copy that is loaded at a frame end) from the west band to the ghost unit. The horizontal channel has about 770 horizontal tracks, which the particle buses, the tile pushes and the configuration together overfilled (run 77).
+- A north band (12 um, 12.30 um once the outline is rounded) above the north row carries the working configuration (467 bits of boxes, fine offset and enables, the core's copy that is loaded at a frame end) from the west band to the ghost unit. The horizontal channel has about 770 horizontal tracks, which the particle buses, the tile pushes and the configuration together overfilled (run 77).
 - The east band (97 um) holds the drain merge, the ghost unit and the formatter. The four ghost banks stand in two columns of two against the east edge, just above the ``out_`` pins, with their pins facing west and a channel of rows between the columns. The ``out_`` pins are together on 60 um of the east edge, centred on the horizontal channel, between the two drain streams, which land at the corridor heights of ``u_deposit1`` (y 159 to 201 um) and ``u_deposit3`` (y 36 to 78 um).
 - A placement region across the east band keeps the east units and the gates that feed only them together. It reaches down from the top of the ghost banks far enough to hold their synthesized cells at 40% beside the banks, about 110 um. A region over the whole band spread their registers over its 249 um, and then some 4,800 nets crossed the band's middle against about 5,000 vertical tracks (runs 78 and 79). Soft blockages over the rest of the band keep other logic from gathering round the region, and the region is released before the clock tree.
 - The die is then 373.1 x 248.9 um, 1.50:1.
@@ -207,7 +207,7 @@ Clock and power
 
 At the top, ``clk`` enters on the south edge at the foot of the vertical channel. Its trunk runs up the vertical channel on M7 to its crossing with the horizontal channel and along the horizontal channel on M6 to the four partition clock pins and the two bands. Inside a partition the trunk runs on M5 and M6. Every clock net upstream of the leaf buffers stays on those layers, apart from pin access, with double width and spacing. ``axi_clk`` enters on the north edge beside the AXI pins, and its insertion delay is matched to that of ``clk`` at the AXI block: buffers are added at its port until the mean arrival at the register block is within one buffer (about 20 ps at SS) of ``clk``'s at the working configuration, which takes the committed set across. The top's clock gates are the kit's ``ICGx4``, so that each drives the root of its gated tree within the clock slew limit. The partitions' clock pins are reached about their own insertion delay (200 to 300 ps at SS) before the top's flops, so that the registers on both sides of a partition port are clocked together.
 
-M8 and M9 carry the top's power mesh and no signals. M7 straps bridge it to the partitions' M6 supply pins and to the bands. Each partition has M1 and M2 rails with M5 and M6 straps, and M5 straps cross its banks' M4 supply rails at 4.32 um. A row that ends at a bank's halo is fed only from the nearest M5 strap, up to a strap pitch away, so an M5 strap pair stands 0.3 um outside every bank edge that faces rows: a clock buffer at the end of such a row dropped 0.92% of VDD without them (run 62) and 0.25% with them (run 76). The top's own M5 and M6 straps are half as dense as the partition's, since its cells stand only in the bands and channels. The engine is fed from microbumps over M9, a bump every 40 um in both directions for each rail, the VSS array offset by half a pitch, so that bumps of opposite rails stand 20 to 28 um apart, each a 15 um pad. Sign-off names source points spread across each pad on the M9 straps under it.
+M8 and M9 carry the top's power mesh and no signals. M7 straps bridge it to the partitions' M6 supply pins and to the bands. Each partition has M1 and M2 rails with M5 and M6 straps, and M5 straps cross its banks' M4 supply rails at 4.32 um. A row that ends at a bank's halo is fed only from the nearest M5 strap, up to a strap pitch away, so an M5 strap pair stands 0.3 um outside every bank edge that faces rows: a clock buffer at the end of such a row dropped 0.92% of VDD without them (run 62) and 0.25% with them (run 76). The top's own M5 and M6 straps are half as dense as the partition's, since its cells stand only in the bands and channels. The engine is fed from microbumps over M9, a bump every 40 um in both directions for each rail, the VSS array offset by half a pitch, so that bumps of opposite rails stand 20 to 28 um apart, each a 15 um pad. Sign-off names source points spread across each pad on the M9 straps under it, 162 for each rail over the 373 x 249 um die; ``make greywacke-sources`` writes them from the routed DEF, and the own checks fail where the committed list differs (the first list, written for an earlier outline, left the north-east corner without bumps).
 
 The expected power density is about 2 W/mm2: 40 macros at the specification's estimate of 1.8 mW, plus the logic. The static drop limit of 2.5% per rail is shared out as 0.5% inside a partition and 2.0% at the top, because the drops of the two levels add. The register file's own Liberty power figures are placeholders, so power and drop are computed on a run-time copy of the view without its power groups, and each macro counts exactly 1.8 mW. Every figure that rests on that model is an estimate.
 
@@ -244,6 +244,8 @@ The long-life grade is applied by our constraints at every corner and in both mo
      - 24
 
 An early derate of 0.95 with a late one of 1.113 bounds both the fresh and the aged case, for setup and for hold, so the SS and FF runs check hold fresh and aged at once. LVT is the main library, and SLVT is held to 35% of cells.
+
+Sign-off times these corners without crosstalk, and the flow's repairs follow it: they buffer for slew, capacitance, fanout and timing, and not for coupling between neighbouring wires. At the top, repair against coupling had put 8,511 buffers into 8,202 nets on global routes and cost 325 ps of setup (run 89 against run 90).
 
 Test
 ----

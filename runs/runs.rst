@@ -927,3 +927,53 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 6,843 router markers, 1,068 deck markers, 437 LVS shorts
      - 60,702
      - `Floorplan redesign <12-floorplan-redesign.rst>`_
+   * - 90
+     - greywacke
+     - trial: run 89's flow with the layout tool's noise cures off, from placement to detailed routing
+     - -68.2 (layout tool)
+     - -0.44
+     - -118.1 (SS), -104.0 (FF)
+     - 0 edges after repair
+     - 1,837 router markers
+     - 60,669
+     - `Noise cures, bump sources and channels <13-noise-cures-and-bumps.rst>`_
+   * - 91
+     - greywacke
+     - IR drop of run 89's layout with bump sources written from its DEF (sign-off, ir only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Noise cures, bump sources and channels <13-noise-cures-and-bumps.rst>`_
+   * - 92
+     - greywacke
+     - trial: the layout tool's repair of the routed clock tree on run 90; its round was undone
+     - -64.9 (layout tool, undone)
+     - 
+     - -103.8 (layout tool, undone)
+     - 
+     - 1,837 router markers
+     - 
+     - `Noise cures, bump sources and channels <13-noise-cures-and-bumps.rst>`_
+   * - 93
+     - deposit
+     - trial: banks moved 39 nm to put their pin centres on the LEF's M4 tracks; detailed routing stopped (DRT-0073)
+     - 
+     - 
+     - 
+     - 
+     - no access point for 1,653 pins
+     - 
+     - `Noise cures, bump sources and channels <13-noise-cures-and-bumps.rst>`_
+   * - 94
+     - greywacke
+     - the layout tool's noise cures off, channels under 12 um, bump sources from the die; route, ECO stage, GDS and whole sign-off on run 83's partition
+     - -147.8
+     - -0.17 (func SS, output ports), -1.56 (inside)
+     - -61.3 (SS), -57.1 (FF)
+     - 76 edges after repair
+     - 1,671 routing markers, 233 deck markers, 169 LVS shorts
+     - 60,400
+     - `Noise cures, bump sources and channels <13-noise-cures-and-bumps.rst>`_
