@@ -8,7 +8,7 @@ The floorplan of both levels is still being changed, so we give sizes and pin po
 Outline and pins
 ----------------
 
-The engine is a rectangle of about 1.5:1. Run 89 measures 373.1 x 248.9 um (1.50:1), with partitions of 110.97 x 111.24 um (run 83). The die is the block's boundary.
+The engine is a rectangle of about 1.5:1. Run 94 measures 373.1 x 248.9 um (1.50:1), with partitions of 110.97 x 111.24 um (run 83). The die is the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ The engine is a rectangle of about 1.5:1. Run 89 measures 373.1 x 248.9 um (1.50
    * - south
      - M5
      - 44
-     - ``clk`` at the middle of the vertical channel between the partitions, and ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` in the channel's mouth (12 um wide on run 89)
+     - ``clk`` at the middle of the vertical channel between the partitions, and ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` in the channel's mouth (11.96 um wide on run 94)
    * - top face
      - M9
      - 
@@ -152,11 +152,11 @@ The static drop budget counts from the bumps, where sign-off holds each rail at 
    * - the top, from the bumps to the partitions' pins and the top's cells
      - 2.0%
      - 12.6 mV
-     - VDD 3.60%, VSS 6.46% (run 89)
+     - VDD 1.97%, VSS 4.32% (run 94, fed at the die's bumps)
    * - both together, each rail
      - 2.5%
      - 15.8 mV
-     - VDD 3.84%, VSS 6.69% (``ir_split``, runs 83 and 89)
+     - VDD 2.21%, VSS 4.55% (``ir_split``, runs 83 and 94)
 
 The expected power density is about 2 W/mm2.
 
@@ -189,11 +189,11 @@ The engine has 20 chains, kept inside each level and stitched by placement, so t
    * - 16 to 18
      - the top
      - ``clk``
-     - 3,031, 3,032 and 3,032 (run 89)
+     - 3,031, 3,032 and 3,032 (run 94)
    * - 19
      - the top's register block
      - ``axi_clk``
-     - 1,135 (run 89)
+     - 1,135 (run 94)
 
 Hand-off views
 --------------
@@ -230,7 +230,7 @@ The hand-off holds no abstract or timing view of the engine itself yet. Until it
 Timing at end of life
 ---------------------
 
-``make eol-timing`` times the hand-off views at the long-life grade, in both modes, each level alone and the top flat with the partitions' netlists and parasitics. Setup is checked at SS, and hold at SS and FF. Each report states the derates, uncertainty and libraries in force and lists the worst paths of each path group. The figures below are on run 87's partition and run 89's top, whose routes are unfinished.
+``make eol-timing`` times the hand-off views at the long-life grade, in both modes, each level alone and the top flat with the partitions' netlists and parasitics. Setup is checked at SS, and hold at SS and FF. Each report states the derates, uncertainty and libraries in force and lists the worst paths of each path group. The figures below are on run 87's partition (run 83's layout) and run 94's top, whose routes are unfinished.
 
 .. list-table::
    :header-rows: 1
@@ -248,14 +248,14 @@ Timing at end of life
      - +8.4
    * - ``greywacke``
      - ``func``
-     - -328.6
-     - -56.3
-     - -80.6
+     - -167.7
+     - -57.1
+     - -57.2
    * - flat
      - ``func``
-     - -300.9
-     - -42.4
-     - -80.6
+     - -149.1
+     - -41.8
+     - -41.6
    * - ``deposit``
      - ``shift``
      - +1,592.5
@@ -263,16 +263,16 @@ Timing at end of life
      - +8.4
    * - ``greywacke``
      - ``shift``
-     - +1,695.4
-     - -56.3
-     - -80.6
+     - +1,770.5
+     - -57.1
+     - -57.2
    * - flat
      - ``shift``
-     - +1,723.1
-     - -42.4
-     - -80.6
+     - +1,770.5
+     - -41.8
+     - -41.6
 
-``make clock-report`` lists every clock net of each level upstream of the leaf buffers by layer, against M5 and M6 in the partition and M6 and M7 at the top, and the largest transitions at SS, TT and FF. On run 87's partition every trunk stays on its layers, and the largest transitions at SS are 46.1 ps on a clock pin and 315.8 ps on data (302 pins over 90 ps). On run 89's top every trunk stays on its layers too, and the largest transitions at SS are 190.8 ps on clock (44 pins over 50 ps) and 393.8 ps on data (422 pins over 90 ps).
+``make clock-report`` lists every clock net of each level upstream of the leaf buffers by layer, against M5 and M6 in the partition and M6 and M7 at the top, and the largest transitions at SS, TT and FF. On run 87's partition every trunk stays on its layers, and the largest transitions at SS are 46.1 ps on a clock pin and 315.8 ps on data (302 pins over 90 ps). On run 94's top every trunk stays on its layers too, and the largest transitions at SS are 139.2 ps on clock (22 pins over 50 ps) and 693.1 ps on data (711 pins over 90 ps), on nets that the unfinished route leaves.
 
 Estimates
 ---------
