@@ -127,7 +127,7 @@ The flow with the three changes, at eight threads, on run 83's partition (rebuil
      - fails on the channels
      - passes
 
-More data pins miss the slew limit than in run 89, most of them by far (up to 748 ps) at buffers on the nets that the route leaves shorted or detoured in the west band and by the ghost banks; they were not traced one by one. ``make handoff`` rebuilt every view from a clean clone of commit 6e6ea63 in 29.6 minutes (all read-back checks pass), and ``make signoff`` from that clone gave the same partition verdict as run 83.
+More data pins miss the slew limit than in run 89, most of them by far (up to 748 ps) at buffers on the nets that the route leaves shorted or detoured in the west band and by the ghost banks; they were not traced one by one. ``make handoff`` rebuilt every view from a clean clone of commit 6e6ea63 in 29.6 minutes (all read-back checks pass), and ``make signoff`` from that clone gave the verdicts and figures of runs 83 and 94 (SIGNOFF OPEN at both levels; 20 checks passed at the top, where the lock comparison does not run outside the working build; 105.8 minutes), with every own check passing but the IR split.
 
 Not checked
 -----------
