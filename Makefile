@@ -75,7 +75,7 @@ $(BUILD)/$1/synth.v: $(BUILD)/$1/synth.hash
 
 $(BUILD)/$1/floorplan.hash: $(BUILD)/$1/synth.v FORCE
 	$$(call stamp,$$@,$(BUILD)/$1/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/settings/$1.tcl flow/floorplan.tcl \
-		$$(wildcard flow/$1_*.tcl) flow/taps.tcl flow/scan_swap.tcl $(REGFILE_LIB) $$($1_BLOCK_LIBS) $$($1_BLOCK_LEFS),$(PNR_VERSION))
+		$$(wildcard flow/$1_*.tcl) flow/bank_tracks.tcl flow/taps.tcl flow/scan_swap.tcl $(REGFILE_LIB) $$($1_BLOCK_LIBS) $$($1_BLOCK_LEFS),$(PNR_VERSION))
 
 $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.hash
 	LEVEL=$1 RESULTS=$(BUILD)/$1 NETLIST=$(BUILD)/$1/synth.v SDC=$$($1_SDC) \

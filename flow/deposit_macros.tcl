@@ -57,6 +57,48 @@ dict for {edge items} $bank_rows {
     }
 }
 
+# PIN ACCESS
+# Each group of abutting banks moves a few nm along its row, as flow/bank_tracks.tcl
+# says, keeping to the core and to the least channel beside it.
+source flow/bank_tracks.tcl
+set moved {}
+foreach edge [dict keys $bank_rows] {
+    set row [lsort -real -index 0 [lmap slot $slots { if {[lindex $slot 1] ne $edge} continue; set slot }]]
+    set groups {}
+    set group {}
+    foreach slot $row {
+        if {[llength $group] && [lindex $slot 0] - ([lindex $group end 0] + $bank_width) > 0.001} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $slot
+    }
+    lappend groups $group
+    set west_limit $core_left
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        set left [lindex $group 0 0]
+        set right [expr {[lindex $group end 0] + $bank_width}]
+        set next [lindex $groups [expr {$index + 1}]]
+        set east_limit [expr {[llength $next] ? [lindex $next 0 0] : $core_right}]
+        set west_gap [expr {$left - $west_limit}]
+        set east_gap [expr {$east_limit - $right}]
+        set low [expr {$west_gap < 0.001 ? 0.0 : -max(0.0, $west_gap - $channel_min)}]
+        set high [expr {$east_gap < 0.001 ? 0.0 : max(0.0, $east_gap - $channel_min)}]
+        set banks [lmap slot $group { list [lindex $slot 0] [dict get $orient_facing [lindex $slot 2]] }]
+        set shift [bank_track_shift $master $banks $low $high]
+        foreach slot $group {
+            lassign $slot slot_left slot_edge slot_facing
+            lappend moved [list [expr {round(($slot_left + $shift) * 1000) / 1000.0}] $slot_edge $slot_facing]
+        }
+        if {$shift != 0.0} {
+            puts [format "banks: %s row, %d bank(s) from %.3f um moved %+.0f nm" $edge [llength $group] $left [expr {$shift * 1000}]]
+        }
+        set west_limit [expr {$right + $shift}]
+    }
+}
+set slots $moved
+
 # PLACE BANKS
 # Banks that take the same column products (the same inner generate index, x) go to
 # neighbouring slots, so banks are sorted by the name's last index first and slots by

@@ -72,6 +72,14 @@ set names [lsort -dictionary [dict keys $bank_by_name]]
 set channel_middle [expr {($first_y + $partition_height + $north_y) / 2}]
 set stack_bottom [expr {$channel_middle + $out_pin_span / 2 + 2 * [lindex $bank_halo 1]}]
 set columns [list [expr {$core_right - 2 * $bank_width - $ghost_bank_gap}] [expr {$core_right - $bank_width}]]
+# Each column moves a few nm to keep the vertical tracks off its pins' outer edge, as
+# flow/bank_tracks.tcl says; the eastern column stays flush with the core edge.
+source flow/bank_tracks.tcl
+set columns [lmap x $columns high [list $bank_shift_reach 0.0] {
+    set shift [bank_track_shift $master [list [list $x $orient]] -$bank_shift_reach $high]
+    if {$shift != 0.0} { puts [format "banks: column at %.3f um moved %+.0f nm" $x [expr {$shift * 1000}]] }
+    expr {round(($x + $shift) * 1000) / 1000.0}
+}]
 set index 0
 foreach name $names {
     set x [lindex $columns [expr {$index % 2}]]
