@@ -19,7 +19,14 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 # repair_timing between incremental global routes, then detailed routing) added 612 hold
 # and 182 slew buffers, took router violations from 1,717 to 2,153 and left setup at
 # -20.8 ps, so it is not taken.
+#
+# The constraints hold the scan enable at 0 by case analysis, under which the layout tool
+# computes no slew on its tree, while sign-off judges every net's slew: 68 scan enable pins
+# of the partition over 90 ps, up to 201 ps (run 95). The repair runs with the enable free,
+# which took them all under the limit and setup from -12.1 to -8.0 ps (trial of run 95).
+unset_case_analysis [get_ports $scan_enable]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains
+set_case_analysis 0 [get_ports $scan_enable]
 
 # FILL
 filler_placement $fill_cells
