@@ -43,8 +43,44 @@ if {[info exists clock_gate_cell]} {
 # tree, so the banks are clocked with their flops and need no tree of their own.
 set tree_options {}
 if {[info exists clock_buffer_distance]} { lappend tree_options -distance_between_buffers $clock_buffer_distance }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -apply_ndr none {*}$tree_options
+if {[info exists clock_trunk_port]} {
+    # The top builds its trunk along the channels first (flow/clock_trunk.tcl). The builder
+    # then takes each band tap, and each other clock's port, as the source of a clock of its
+    # own, so that it balances the gated nets behind a tap as in a whole tree and leaves the
+    # trunk above the taps as it stands. Given the taps as -clk_nets instead, it built each
+    # gated net apart and the flops' arrivals spread over 193 ps (trial of run 95).
+    source flow/clock_trunk.tcl
+    set tree_period [get_property [get_clocks $clock_trunk_port] period]
+    set others {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] ne $clock_trunk_port} { lappend others [get_full_name $source] }
+        }
+    }
+    set taps [build_clock_trunk $clock_trunk_port $clock_trunk_buffer $clock_root_buffer $clock_trunk_reach]
+    detailed_placement
+    delete_clock [all_clocks]
+    foreach net [lrange $taps 0 1] {
+        set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+        create_clock -name $net -period $tree_period \
+            [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    }
+    foreach port [lsort -unique $others] { create_clock -name $port -period $tree_period [get_ports $port] }
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -max_skew $clock_max_skew -apply_ndr none {*}$tree_options
+    delete_clock [all_clocks]
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    balance_clock_trunk [partition_insertion_delay [lindex $::env(BLOCK_LIBS) 0] $clock_trunk_port] \
+        $clock_trunk_delay_cell $clock_trunk_step
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "*_trunk_*" [$inst getName]]} { set_dont_touch [sta::db_to_sta_inst $inst] }
+    }
+    detailed_placement
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -max_skew $clock_max_skew -apply_ndr none {*}$tree_options
+}
 
 # MATCHED CLOCKS
 # The builder gives each clock a tree of its own and does not wait for another, so a divided

@@ -101,11 +101,57 @@ foreach inst $members {
 }
 puts [format "region east_units: %d named cells and %d gates, %.0f um2, from y %.1f to %.1f um" $named $gates $member_area $region_bottom $region_top]
 
+# CONFIGURATION
+# Each end of the committed configuration is held at the north end of its band, in a box as
+# wide as the band and tall enough for its cells at the region density, at least the north
+# band's height. Left free, both ends stood at the height of the horizontal channel, and
+# the configuration took 355 of the 509 routes across the channel at x = 130 um, beside
+# the particle buses that the channel is for (run 94); with a placement a little more
+# crowded there, detailed routing stopped at 14,640 violations (trial of run 95).
+set core_left [expr {double([$core xMin]) / $dbu}]
+set north_band_bottom $core_bottom
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $regfile_master} {
+        set north_band_bottom [expr {max($north_band_bottom, double([[$inst getBBox] yMax]) / $dbu)}]
+    }
+}
+set config_bottom $core_top
+foreach {name band patterns} $config_regions {
+    set cells {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL"} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend cells $inst
+                set master [$inst getMaster]
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+                break
+            }
+        }
+    }
+    if {![llength $cells]} { error "region $name: no cell matches $patterns" }
+    set width [expr {$band eq "west" ? $west_band : $east_band}]
+    set left [expr {$band eq "west" ? $core_left : $core_right - $east_band}]
+    set height [expr {max($core_top - $north_band_bottom, $area / $config_region_density / $width)}]
+    set bottom [expr {$core_top - $height}]
+    set config_bottom [expr {min($config_bottom, $bottom)}]
+    set config [odb::dbRegion_create $block $name]
+    $config setRegionType INCLUSIVE
+    lassign [lmap value [list $left $bottom [expr {$left + $width}] $core_top] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $config $x0 $y0 $x1 $y1
+    foreach inst $cells { $config addInst $inst }
+    puts [format "region %s: %d cells, %.0f um2, from y %.1f to %.1f um" $name [llength $cells] $area $bottom $core_top]
+}
+if {$config_bottom < $region_top} {
+    error [format "the configuration's region reaches down to %.1f um, into the east units' region (up to %.1f um)" $config_bottom $region_top]
+}
+
 # REST OF THE BAND
 # Soft blockages over the band below and above the region keep other logic from gathering
 # round it, where the router's registers were drawn on a first trial (349 ps short). Repair
-# may still put buffers there.
-foreach {bottom top} [list $core_bottom $region_bottom $region_top $core_top] {
+# may still put buffers there. The configuration's box at the band's north end stays open.
+foreach {bottom top} [list $core_bottom $region_bottom $region_top $config_bottom] {
     if {$top - $bottom < 1.0} continue
     lassign [lmap value [list $region_left $bottom $core_right $top] { expr {round($value * $dbu)} }] x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]

@@ -36,6 +36,9 @@ set pin_sides {
 }
 set pin_layers_vertical M5
 set pin_layers_horizontal M4
+# Every port gets a buffer, as the partition's do: without them 88 ports met logic directly,
+# which the sign-off's electrical check fails (run 94).
+set port_buffer BUFx4_ASAP7_75t_L
 
 # MACROS
 # The ghost banks stand in two columns of two against the east core edge, north of the
@@ -78,8 +81,17 @@ set place_seed 2
 # band is left to repair's buffers. The drain merge's closed-tile queue is popped there;
 # the registers that land the router's pushes stay free, between the bands.
 set east_units {u_ghost_formatter u_drain_merge}
-set east_free {u_drain_merge.landed_*}
+set east_free {u_drain_merge.landed_* u_ghost_formatter.frame_*}
 set east_region_density 0.40
+# The committed configuration runs from the working configuration in the west band to the
+# ghost unit's frame copy in the east band. Both ends are held at the north ends of their
+# bands, so that its wires take the north band and leave the horizontal channel to the
+# particle buses. Each entry: a region name, the band, and the cells' name patterns.
+set config_regions {
+    west_config west {u_working_config.*}
+    east_config east {u_ghost_formatter.frame_*}
+}
+set config_region_density 0.40
 
 # CORNERS
 set timing_corners {SS FF}
@@ -94,6 +106,13 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30              ;# ps
 set clock_trunk_width 2
+# The trunk along the channels (flow/clock_trunk.tcl): its buffers, the longest way between
+# two of them, and the delay cells that balance its branches, about one step each at SS.
+set clock_trunk_port clk
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_reach 60.0         ;# um
+set clock_trunk_delay_cell BUFx4_ASAP7_75t_L
+set clock_trunk_step 27            ;# ps, a BUFx4 at SS
 # Trunk nets of 350 um with one driver met the skew limit on estimates and spread the flops'
 # arrivals over 380 ps once routed and extracted, so the tree is buffered at least this often.
 set clock_buffer_distance 60.0     ;# um
