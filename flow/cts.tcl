@@ -48,7 +48,7 @@ if {[info exists clock_trunk_port]} {
     # then takes each band tap, and each other clock's port, as the source of a clock of its
     # own, so that it balances the gated nets behind a tap as in a whole tree and leaves the
     # trunk above the taps as it stands. Given the taps as -clk_nets instead, it built each
-    # gated net apart and the flops' arrivals spread over 193 ps (trial of run 95).
+    # gated net apart and the flops' arrivals spread over 193 ps (a trial before run 98).
     source flow/clock_trunk.tcl
     set tree_period [get_property [get_clocks $clock_trunk_port] period]
     set others {}

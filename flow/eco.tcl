@@ -28,6 +28,54 @@ unset_case_analysis [get_ports $scan_enable]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains
 set_case_analysis 0 [get_ports $scan_enable]
 
+# REPEATER PAIRS ON FAILING PATHS
+# Where a setup path that still fails runs through two buffers in a row that each drive one
+# load, the second goes and the first drives its load: the layout tool's repair kept such a
+# pair on the partition's last failing path (two stages of 28 and 26 ps into a clock gate's
+# enable, run 96) and undid its own rounds there for too little gain. The changed nets are
+# routed again.
+proc repeater_pairs {count} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max 0] {
+        set previous {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set single [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1}]
+            set buffer [expr {[string match BUF* [get_property $cell ref_name]] && $single
+                && ![[sta::sta_to_db_inst $cell] isDoNotTouch]}]
+            if {$buffer && $previous ne ""} { lappend found [get_full_name $cell] }
+            set previous [expr {$buffer ? $cell : ""}]
+        }
+    }
+    return [lsort -unique $found]
+}
+set pairs [repeater_pairs 20]
+puts "eco: [llength $pairs] repeater(s) behind another on failing paths: $pairs"
+if {[llength $pairs]} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach name $pairs {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads [list [[$load getInst] getName] [[$load getMTerm] getName]] }
+            }
+        }
+    }
+    global_route -start_incremental
+    remove_buffers {*}$pairs
+    foreach load $loads {
+        set net [[[$block findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -droute_time_limit $route_time_limit
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect

@@ -107,7 +107,7 @@ puts [format "region east_units: %d named cells and %d gates, %.0f um2, from y %
 # band's height. Left free, both ends stood at the height of the horizontal channel, and
 # the configuration took 355 of the 509 routes across the channel at x = 130 um, beside
 # the particle buses that the channel is for (run 94); with a placement a little more
-# crowded there, detailed routing stopped at 14,640 violations (trial of run 95).
+# crowded there, detailed routing stopped at 14,640 violations (run 98).
 set core_left [expr {double([$core xMin]) / $dbu}]
 set north_band_bottom $core_bottom
 foreach inst [$block getInsts] {

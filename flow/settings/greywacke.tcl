@@ -72,7 +72,7 @@ set scan_enable scan_en
 
 # PLACEMENT
 set repair_utilization 94          ;# percent of the core; the partitions alone take 77%
-set place_density 0.70            ;# best median over five seeds at the top
+set place_density 0.60
 set place_seed 2
 
 # REGIONS
@@ -82,7 +82,7 @@ set place_seed 2
 # the registers that land the router's pushes stay free, between the bands.
 set east_units {u_ghost_formatter u_drain_merge}
 set east_free {u_drain_merge.landed_* u_ghost_formatter.frame_*}
-set east_region_density 0.40
+set east_region_density 0.32
 # The committed configuration runs from the working configuration in the west band to the
 # ghost unit's frame copy in the east band. Both ends are held at the north ends of their
 # bands, so that its wires take the north band and leave the horizontal channel to the
