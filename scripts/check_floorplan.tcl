@@ -76,8 +76,10 @@ result [expr {$intruders == 0}] "halos of [llength $macros] macros: $intruders c
 
 # ROWS BESIDE BANKS
 # A bank stands flush with the core edge or another macro on each side, or has at least
-# the set width of rows beside it.
+# the set width of rows beside it. A gap narrower than one site holds no row: banks move a
+# few nm off their tracks (flow/bank_tracks.tcl), which can leave such a sliver.
 if {[info exists bank_rows_min]} {
+    set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
     set narrow {}
     foreach bank $banks {
         set box [$bank getBBox]
@@ -91,7 +93,7 @@ if {[info exists bank_rows_min]} {
             if {[$obox xMin] >= [$box xMax]} { set east [expr {min($east, [um [expr {[$obox xMin] - [$box xMax]}]])}] }
         }
         foreach gap [list $west $east] {
-            if {$gap > 0.01 && $gap - 2 * $halo_x < $bank_rows_min - 0.01} { lappend narrow [$bank getName] }
+            if {$gap >= $site_width && $gap - 2 * $halo_x < $bank_rows_min - 0.01} { lappend narrow [$bank getName] }
         }
     }
     result [expr {[llength $narrow] == 0}] "rows beside banks at least $bank_rows_min um or none: [llength $narrow] short [lsort -unique $narrow]"
