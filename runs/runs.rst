@@ -977,3 +977,83 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 1,671 routing markers, 233 deck markers, 169 LVS shorts
      - 60,400
      - `Noise cures, bump sources and channels <13-noise-cures-and-bumps.rst>`_
+   * - 95
+     - greywacke
+     - run 94 rebuilt from commit bcbafdf on a new machine, through the ECO stage; the same route as run 94, read for its marker map
+     - 
+     - 
+     - 
+     - 
+     - 1,466 router violations, as in run 94
+     - 
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 95
+     - deposit
+     - banks moved a few nm so that no via track crosses their pins near the outer edge; route, ECO stage, GDS and whole sign-off
+     - -4.5
+     - -0.00
+     - +8.1 (FF)
+     - 
+     - no router, deck or LVS marker; 68 slew pins on the scan enable's tree
+     - 8,456
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 96
+     - deposit
+     - ECO stage repairs with the scan enable free of its case analysis; whole sign-off
+     - -0.9
+     - -0.00
+     - +8.1 (FF)
+     - 
+     - no marker, no slew miss
+     - 8,456
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 97
+     - deposit
+     - ECO stage takes out the second of two single-load buffers on failing paths; whole sign-off with --record: SIGNOFF PASS
+     - +15.1
+     - 0.00
+     - +8.1 (FF)
+     - 
+     - no marker
+     - 8,456
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 98
+     - greywacke
+     - clock trunk along the channels, a buffer on every port, run 95's partition; route (layout tool's timing)
+     - -111.0
+     - -0.40
+     - -3.0 (SS), -34.9 (FF)
+     - 471 edges before repair, 1,072 after
+     - 14,640 router violations, in the horizontal channel
+     - 60,044
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 99
+     - greywacke
+     - run 98 with the configuration's two ends held at the north ends of their bands; route (layout tool's timing)
+     - -31.1
+     - -0.23
+     - +16.3 (SS), +1.1 (FF)
+     - 0 edges before repair, 1 after
+     - 4,921 router violations, in the ghost unit's logic
+     - 60,050
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 100
+     - greywacke
+     - run 99 at placement density 0.60, east units' region at 32%; route (layout tool's timing)
+     - -8.3
+     - -0.01
+     - +27.7 (SS), +8.3 (FF)
+     - 0 edges before and after repair
+     - no router violation
+     - 60,050
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 101
+     - greywacke
+     - run 100's flow on run 97's partition; route, ECO stage, GDS and whole sign-off
+     - +22.2
+     - 0.00
+     - +25.2 (SS), +7.6 (FF)
+     - 0 edges before and after repair
+     - no routing marker, no LVS short, deck passes on 190 sampled windows
+     - 60,080
+     - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
