@@ -9,9 +9,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-foreach layer {M5 M6 M7 M8 M9} {
+foreach layer {M5 M6 M7} {
     lassign [set strap_[string tolower $layer]] width spacing pitch
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 2}]
+}
+
+# BUMP MESH
+# The rails alternate every half pitch on M8 and M9, each strap placed by its die coordinate
+# so that one of its own rail runs through the middle of every bump.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $bump_mesh width pitch
+foreach {layer first phase} $bump_mesh_phases {
+    set origin [expr {double($layer eq "M8" ? [$core yMin] : [$core xMin]) / $dbu}]
+    set offset [expr {fmod($phase - $origin + $pitch, $pitch)}]
+    if {$offset < $width} { set offset [expr {$offset + $pitch}] }
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
+        -offset $offset -starts_with $first
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

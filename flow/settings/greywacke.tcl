@@ -57,8 +57,15 @@ set rail_pitch 0.54
 set strap_m5 {0.12 0.072 8.64}     ;# width, spacing, pitch
 set strap_m6 {0.288 0.096 8.64}
 set strap_m7 {0.544 0.544 8.64}
-set strap_m8 {1.6 1.6 20.0}
-set strap_m9 {1.6 1.6 20.0}
+# M8 and M9 carry no signals. Their straps are 2 um wide, the deck's widest, with a rail every
+# 4 um: a bump has a strap of its own rail through its middle both ways, and the partitions'
+# current, which enters along each partition's centre line, reaches the bumps 8 to 12 um
+# away. With 1.6 um straps every 20 um per rail the top dropped 4.38% on VSS (run 101).
+set bump_mesh {2.0 8.0}           ;# width, pitch of each rail
+set bump_mesh_phases {
+    M8 GROUND 0.0
+    M9 POWER 0.0
+}                                  ;# first rail, its strap centres in die um modulo the pitch
 set macro_strap_m5 {0.12 0.072 2.16}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
