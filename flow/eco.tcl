@@ -24,9 +24,12 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 # computes no slew on its tree, while sign-off judges every net's slew: 68 scan enable pins
 # of the partition over 90 ps, up to 201 ps (run 95). The repair runs with the enable free,
 # which took them all under the limit and setup from -12.1 to -8.0 ps (trial of run 95).
-unset_case_analysis [get_ports $scan_enable]
+# At the top, test_mode holds the reset bypass constant in the same way, and an INVx1 there
+# drove 70 um of wire at 313 ps (run 101), so a level can free more ports.
+if {![info exists repair_free_ports]} { set repair_free_ports [list $scan_enable] }
+unset_case_analysis [get_ports $repair_free_ports]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds -all_gains
-set_case_analysis 0 [get_ports $scan_enable]
+set_case_analysis 0 [get_ports $repair_free_ports]
 
 # REPEATER PAIRS ON FAILING PATHS
 # Where a setup path that still fails runs through two buffers in a row that each drive one

@@ -128,6 +128,9 @@ set clock_buffer_distance 60.0     ;# um
 set setup_margin 10                ;# ps
 set hold_margin 8                  ;# ps
 set tree_repair_utilization 97     ;# percent of the core; the partitions take 77%
+# The ECO's repair runs with these free of their case analysis, so that it sees the nets
+# that they hold constant, which sign-off judges all the same.
+set repair_free_ports {scan_en test_mode}
 
 # ROUTING
 set route_time_limit 2400          ;# seconds of detailed routing, after which violations are left
