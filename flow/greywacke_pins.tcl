@@ -14,17 +14,32 @@ place_pin -pin_name clk -layer $pin_layers_vertical -location [list $channel_mid
 
 # EDGES
 # Ingress on the west edge, AXI4-Lite on the north edge above the west band where its
-# block sits, reset, scan and test in the vertical channel's mouth on the south edge.
+# block sits, reset, test and the other scan chains in the vertical channel's mouth on the
+# south edge.
 set_io_pin_constraint -pin_names [get_ports {in_*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {s_axi_* axi_clk axi_rst_n}] \
     -region top:[expr {double([$die xMin]) / $dbu}]-[expr {$core_left + $west_band}]
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}] \
-    -region bottom:$channel_left-[expr {$channel_left + $channel}]
+set south_ports [get_ports {rst_n scan_en test_mode}]
+set west_scan_ports {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set west 0
+    foreach pattern [dict get $pin_sides west] {
+        if {[string match $pattern [get_full_name $port]]} { set west 1 }
+    }
+    if {$west} { lappend west_scan_ports $port } else { lappend south_ports $port }
+}
+set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_left-[expr {$channel_left + $channel}]
+
+# The west partitions' chains leave at the west mouth of the horizontal channel, which
+# their scan pins face. At the south mouth the tail of u_deposit0's chain 3 ran 185 um and
+# missed its output budget by 7.3 ps (run 101).
+set partition_height [expr {double([[[ord::get_db] findMaster deposit] getHeight]) / $dbu}]
+set channel_bottom [expr {double([$core yMin]) / $dbu + $partition_height}]
+set_io_pin_constraint -pin_names $west_scan_ports -region left:$channel_bottom-[expr {$channel_bottom + $channel}]
 
 # The drain leaves on the east edge below the ghost banks, centred on the horizontal
 # channel, where both drain streams land and the formatter stands.
-set partition_height [expr {double([[[ord::get_db] findMaster deposit] getHeight]) / $dbu}]
-set channel_middle [expr {double([$core yMin]) / $dbu + $partition_height + $channel / 2}]
+set channel_middle [expr {$channel_bottom + $channel / 2}]
 set_io_pin_constraint -pin_names [get_ports {out_*}] \
     -region right:[expr {$channel_middle - $out_pin_span / 2}]-[expr {$channel_middle + $out_pin_span / 2}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -28,11 +28,13 @@ set clock_layers M6-M7
 set route_adjustment 0.25
 
 # PINS
+# A later side's pattern wins. The chains of u_deposit0 and u_deposit2 (0 to 3 and 8 to 11)
+# leave on the west edge.
 set pin_sides {
-    west  {in_*}
+    south {clk rst_n scan_en test_mode scan_in* scan_out*}
+    west  {in_* scan_in\\[[0-3]\\] scan_out\\[[0-3]\\] scan_in\\[[89]\\] scan_out\\[[89]\\] scan_in\\[1[01]\\] scan_out\\[1[01]\\]}
     east  {out_*}
     north {s_axi_* axi_clk axi_rst_n}
-    south {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
 set pin_layers_vertical M5
 set pin_layers_horizontal M4
