@@ -79,6 +79,118 @@ if {[llength $pairs]} {
     detailed_route -droute_time_limit $route_time_limit
 }
 
+# SLEW LEFT OVER
+# The rounds above can stop short of the slew limit on nets that the free ports drive, which
+# the stage's reports then hide under case analysis again: at the top, 25 pins over 90 ps at
+# sign-off, most of them on the scan enable's tree in the ghost unit at 110 to 144 ps, and
+# the layout tool's timing read the same once the ports were free (run 102). repair_design
+# buffers and sizes them, the new and resized cells are legalized with every other cell held
+# where it is, and their nets are routed again.
+unset_case_analysis [get_ports $repair_free_ports]
+extract_parasitics -for_timing
+set left_slew [sta::max_slew_violation_count]
+puts "eco: $left_slew pin(s) over their slew limit with [join $repair_free_ports {, }] free"
+if {$left_slew > 0} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+    global_route -start_incremental
+    repair_design
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    puts "eco: slew repair changed or added $changed cell(s)"
+    global_route -end_incremental
+    detailed_route -droute_time_limit $route_time_limit
+}
+set_case_analysis 0 [get_ports $repair_free_ports]
+
+# LAST MARKERS AND DETOURS
+# Every net within a few um of a router marker, those of the cells and macros there
+# included, and every net with a data pin over its slew limit, is routed again from scratch
+# with the wires around them in place. After the rounds above the top kept 25 shorts on M6
+# along a ghost bank's pin edge (run 102). Routing the markers' own nets again left 12 after
+# three rounds; routing again the 2,241 nets of the bank and the cells up to 7 um in front
+# of it left none (trial on run 102).
+proc marker_windows {report margin} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set windows {}
+    foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend windows [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+            expr {round($value * 1000)}
+        }]
+    }
+    return [lsort -unique $windows]
+}
+# A data pin over its slew limit at this stage sits on a net that the router led round a
+# crowded spot: one scan connection of 62 um ran 235 um at 257 ps, and routed again alone
+# it took 71 um and 62 ps (trial on run 102). Clock pins, whose limit is lower, are left.
+proc detour_nets {report} {
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set nets {}
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin limit] || $limit < 90} continue
+        if {[catch {get_nets -of_objects [get_pins $pin]} net]} continue
+        set net [sta::sta_to_db_net $net]
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { dict set nets [$net getName] $net }
+    }
+    close $file
+    return $nets
+}
+set block [ord::get_db_block]
+set marker_margin 5.0               ;# um
+for {set round 1} {$round <= 3} {incr round} {
+    drt::check_drc -output_file $results/eco_markers.rpt
+    set windows [marker_windows $results/eco_markers.rpt $marker_margin]
+    extract_parasitics -for_timing
+    set nets [detour_nets $results/eco_slew.rpt]
+    if {![llength $windows] && ![dict size $nets]} break
+    set file [open $results/eco_markers.rpt]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { dict set nets $name $net }
+    }
+    close $file
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { dict set nets [$net getName] $net }
+            }
+            break
+        }
+    }
+    puts "eco: round $round, [llength $windows] marker(s), [llength [dict keys $nets]] net(s) routed again"
+    global_route -start_incremental
+    dict for {name net} $nets { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    detailed_route -droute_time_limit $route_time_limit
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect
