@@ -152,7 +152,7 @@ $1-route: $(BUILD)/$1/routed.odb
 $1-eco: $(BUILD)/$1/final.odb
 $1-gds: $(BUILD)/$1/final.gds
 
-$(BUILD)/$1/cts.hash: $(BUILD)/$1/place.odb $$($1_LAYOUT_LIBS) FORCE
+$(BUILD)/$1/cts.hash: $(BUILD)/$1/place.odb $$($1_LAYOUT_LIBS) $$(subst _ss.lib,_ff.lib,$$($1_LAYOUT_LIBS)) FORCE
 	$$(call stamp,$$@,$(BUILD)/$1/place.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/$1.tcl flow/cts.tcl flow/clock_trunk.tcl \
 		$(REGFILE_LIB) $$($1_LAYOUT_LIBS) $$(subst _ss.lib,_ff.lib,$$($1_LAYOUT_LIBS)),$(PNR_VERSION))
 
