@@ -1,14 +1,14 @@
 Integration of greywacke-cae
 ============================
 
-greywacke-cae is placed on the chip as a hard block, eight times. Each copy is the top level ``greywacke`` with its four partitions ``deposit`` and 40 register-file macros inside, fed from its own microbumps over M9, clocked by ``clk`` and by ``axi_clk`` divided from it, and built for the long-life grade of 1.05 GHz at SS, 0.63 V and 100 C. These notes give what the chip team needs to place and connect a copy. The engine is not signed off yet. Neither level's route is finished (runs 83 and 89), and every layout figure below rests on those routes. The ports and records are in *Interface of greywacke-cae*, and the budgets behind them in *greywacke-cae specification*.
+greywacke-cae is placed on the chip as a hard block, eight times. Each copy is the top level ``greywacke`` with its four partitions ``deposit`` and 40 register-file macros inside, fed from its own microbumps over M9, clocked by ``clk`` and by ``axi_clk`` divided from it, and built for the long-life grade of 1.05 GHz at SS, 0.63 V and 100 C. These notes give what the chip team needs to place and connect a copy. Both levels are signed off, the partition on run 97's layout and the top on run 107's (SIGNOFF PASS), and the figures below are on those layouts unless they name another run. The ports and records are in *Interface of greywacke-cae*, and the budgets behind them in *greywacke-cae specification*.
 
 The floorplan of both levels is still being changed, so we give sizes and pin positions as the make target that reports them, or with the run that measured them. ``make handoff`` prints the outline of each level and its pins on each edge, and writes a pin list with the edge, layer and centre of every pin.
 
 Outline and pins
 ----------------
 
-The engine is a rectangle of about 1.5:1. Run 94 measures 373.1 x 248.9 um (1.50:1), with partitions of 110.97 x 111.24 um (run 83). The die is the block's boundary.
+The engine is a rectangle of about 1.5:1. Run 107 measures 373.1 x 248.9 um (1.50:1), with partitions of 110.97 x 111.24 um (run 97). The die is the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -20,20 +20,20 @@ The engine is a rectangle of about 1.5:1. Run 94 measures 373.1 x 248.9 um (1.50
      - ports and position
    * - west
      - M4
-     - 130
-     - ``in_valid``, ``in_ready``, ``in_data``, spread over the whole height of the edge
+     - 146
+     - ``in_valid``, ``in_ready``, ``in_data``, spread over the whole height of the edge, and the ``scan_in`` and ``scan_out`` bits 0 to 3 and 8 to 11 (the chains of ``u_deposit0`` and ``u_deposit2``) in the horizontal channel's mouth
    * - east
      - M4
      - 260
-     - ``out_*``. ``out_data[127:0]``, ``out_valid`` and ``out_first`` stand below the ghost bank column, and ``out_data[255:128]``, ``out_ready`` and ``out_last`` above it.
+     - ``out_*``, together over 60 um of the edge centred on the horizontal channel, below the ghost banks
    * - north
      - M5
      - 114
      - ``s_axi_*``, ``axi_clk`` and ``axi_rst_n``, above the west band, where the AXI4-Lite block sits
    * - south
      - M5
-     - 44
-     - ``clk`` at the middle of the vertical channel between the partitions, and ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` in the channel's mouth (11.96 um wide on run 94)
+     - 28
+     - ``clk`` at the middle of the vertical channel between the partitions, and ``rst_n``, ``scan_en``, ``test_mode`` and the ``scan_in`` and ``scan_out`` bits 4 to 7 and 12 to 19 in the channel's mouth (11.96 um wide)
    * - top face
      - M9
      - 
@@ -44,9 +44,9 @@ The pin counts follow from the ports and do not change with the floorplan. Posit
 Clocks
 ------
 
-``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase. The constraints give the two pins no skew, so any skew between them comes out of the slack of the paths between the domains. On run 89 the crossing from the committed configuration to the working configuration misses hold by 96.0 ps at FF, which the engine must still close.
+``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase. The constraints give the two pins no skew, so any skew between them comes out of the slack of the paths between the domains, which sign-off times in both directions.
 
-Inside the engine, ``axi_clk`` is delayed at its pin until it reaches the register block together with ``clk`` at the working configuration. Every port budget counts from the mean clock arrival at the engine's own registers. The chip's registers at the engine's ports must be clocked at that arrival, so the engine's clock pins are reached earlier than those registers by the engine's insertion delay. The route stage's summary of the top (``make greywacke-route``) gives it. On run 89 the mean arrival at the top's flops is 431.4 ps at SS and 271.7 ps at FF, with a spread of 170.8 ps on the unfinished route.
+Inside the engine, ``axi_clk`` is delayed at its pin until it reaches the register block together with ``clk`` at the working configuration. Every port budget counts from the mean clock arrival at the engine's own registers. The chip's registers at the engine's ports must be clocked at that arrival, so the engine's clock pins are reached earlier than those registers by the engine's insertion delay. The ECO stage's summary of the top (``make greywacke-eco``) gives it. On run 107 the mean arrival at the top's flops is 388.4 ps at SS and 241.7 ps at FF, with a spread of 36.2 ps and 26.9 ps, in the layout tool's timing.
 
 Port budgets
 ------------
@@ -133,7 +133,7 @@ A tile record holds zero in every halo cell. Halo, restriction and mirror values
 Power
 -----
 
-Each rail is fed from microbumps over M9, a bump every 40 um in both directions. The VSS array sits half a pitch (20 um) from the VDD array in both directions, and each bump is a 15 um pad. The first VDD column stands over the westmost M9 VDD strap that leaves room for a pad, and the centres of the first row 20 um above the south edge. Only pads that lie wholly on the die count. The sign-off configuration writes its bump sources from the placed layout by these rules, and the count on each outline is in the sign-off's IR log.
+Each rail is fed from microbumps over M9, a bump every 40 um in both directions. The VSS array sits half a pitch (20 um) from the VDD array in both directions, and each bump is a 15 um pad. The first VDD column stands over the westmost M9 VDD strap that leaves room for a pad (x = 8 um), and the centres of the first row 20 um above the south edge. Only pads that lie wholly on the die count, 54 a rail. The engine's M8 and M9 straps are 2 um wide, with the rails alternating every 4 um, so a strap of each bump's own rail runs through the middle of the bump in both directions; the chip's bump grid must keep that position. ``make greywacke-sources`` writes the sign-off's source points from the routed layout by these rules, three on the M9 strap under each pad.
 
 The static drop budget counts from the bumps, where sign-off holds each rail at its nominal voltage. The chip's own drop ahead of the bumps is not part of it.
 
@@ -148,15 +148,15 @@ The static drop budget counts from the bumps, where sign-off holds each rail at 
    * - inside a partition
      - 0.5%
      - 3.2 mV
-     - VDD 0.243%, VSS 0.229% (run 83)
+     - VDD 0.249%, VSS 0.222% (run 97)
    * - the top, from the bumps to the partitions' pins and the top's cells
      - 2.0%
      - 12.6 mV
-     - VDD 1.97%, VSS 4.32% (run 94, fed at the die's bumps)
+     - VDD 1.59%, VSS 1.72% (run 107)
    * - both together, each rail
      - 2.5%
      - 15.8 mV
-     - VDD 2.21%, VSS 4.55% (``ir_split``, runs 83 and 94)
+     - VDD 1.84%, VSS 1.95% (``ir_split``, runs 97 and 107)
 
 The expected power density is about 2 W/mm2.
 
@@ -165,7 +165,7 @@ Placement on the chip
 
 The engine needs its whole outline on every layer. Its rows and rails use M1 and M2, its signals M2 to M7, and its power mesh M8 and M9 up to the bumps. The chip must place no cell inside the outline, route no wire across it, and run none of its own power straps over it. The engine's M9 straps connect only to its bumps.
 
-Outside the outline the specification asks for no halo. The chip must leave room along each pin edge for its routing to the pins on M4 and M5, and for its own buffers next to the pins, since the port budgets assume a ``BUFx4`` at each input and about 20 um of wire at each output. The west and east edges carry 130 and 260 pins, so those two edges need the widest routing room.
+Outside the outline the specification asks for no halo. The chip must leave room along each pin edge for its routing to the pins on M4 and M5, and for its own buffers next to the pins, since the port budgets assume a ``BUFx4`` at each input and about 20 um of wire at each output. The west and east edges carry 146 and 260 pins, so those two edges need the widest routing room.
 
 Test
 ----
@@ -185,15 +185,15 @@ The engine has 20 chains, kept inside each level and stitched by placement, so t
    * - 0 to 15
      - four in each partition, ``u_deposit0`` first
      - ``clk``
-     - 1,003 to 1,004 (run 83)
+     - 1,003 to 1,004 (run 97)
    * - 16 to 18
      - the top
      - ``clk``
-     - 3,031, 3,032 and 3,032 (run 94)
+     - 3,031, 3,032 and 3,032 (run 107)
    * - 19
      - the top's register block
      - ``axi_clk``
-     - 1,135 (run 94)
+     - 1,135 (run 107)
 
 Hand-off views
 --------------
@@ -230,7 +230,7 @@ The hand-off holds no abstract or timing view of the engine itself yet. Until it
 Timing at end of life
 ---------------------
 
-``make eol-timing`` times the hand-off views at the long-life grade, in both modes, each level alone and the top flat with the partitions' netlists and parasitics. Setup is checked at SS, and hold at SS and FF. Each report states the derates, uncertainty and libraries in force and lists the worst paths of each path group. The figures below are on run 87's partition (run 83's layout) and run 94's top, whose routes are unfinished.
+``make eol-timing`` times the hand-off views at the long-life grade, in both modes, each level alone and the top flat with the partitions' netlists and parasitics. Setup is checked at SS, and hold at SS and FF. Each report states the derates, uncertainty and libraries in force and lists the worst paths of each path group. The figures below are on run 97's partition and run 107's top.
 
 .. list-table::
    :header-rows: 1
@@ -243,36 +243,38 @@ Timing at end of life
      - hold WNS at FF, ps
    * - ``deposit``
      - ``func``
-     - -26.7
-     - +24.7
      - +8.4
+     - +24.6
+     - +8.3
    * - ``greywacke``
      - ``func``
-     - -167.7
-     - -57.1
-     - -57.2
+     - -2.6
+     - +25.5
+     - +6.9
    * - flat
      - ``func``
-     - -149.1
-     - -41.8
-     - -41.6
+     - +1.1
+     - +22.6
+     - +7.0
    * - ``deposit``
      - ``shift``
-     - +1,592.5
-     - +24.7
-     - +8.4
+     - +1,627.6
+     - +24.6
+     - +8.3
    * - ``greywacke``
      - ``shift``
-     - +1,770.5
-     - -57.1
-     - -57.2
+     - +1,765.6
+     - +25.5
+     - +6.9
    * - flat
      - ``shift``
-     - +1,770.5
-     - -41.8
-     - -41.6
+     - +1,765.6
+     - +22.6
+     - +7.0
 
-``make clock-report`` lists every clock net of each level upstream of the leaf buffers by layer, against M5 and M6 in the partition and M6 and M7 at the top, and the largest transitions at SS, TT and FF. On run 87's partition every trunk stays on its layers, and the largest transitions at SS are 46.1 ps on a clock pin and 315.8 ps on data (302 pins over 90 ps). On run 94's top every trunk stays on its layers too, and the largest transitions at SS are 139.2 ps on clock (22 pins over 50 ps) and 693.1 ps on data (711 pins over 90 ps), on nets that the unfinished route leaves.
+The top's miss alone is at ``scan_out[7]``, where the hand-off SDC counts the port budget from a register of the ghost unit. Sign-off passes that path at +55.4 ps and flat timing passes it too.
+
+``make clock-report`` lists every clock net of each level upstream of the leaf buffers by layer, against M5 and M6 in the partition and M6 and M7 at the top, and the largest transitions at SS, TT and FF on the hand-off views. On run 97's partition every trunk stays on its layers, and the largest transitions at SS are 48.0 ps on a clock pin and 88.1 ps on data, none over its limit. On run 107's top every trunk stays on its layers too. Its largest data transition at SS is 89.8 ps, and on clock pins it reads 57.9 ps at SS (62 pins over 50 ps, at leaf buffers behind clock gates), 50.7 ps at TT (one pin) and 49.0 ps at FF. Sign-off judges clock transitions at TT, where its worst clock pin is at 32.0 ps.
 
 Estimates
 ---------

@@ -209,6 +209,8 @@ At the top, ``clk`` enters on the south edge at the foot of the vertical channel
 
 M8 and M9 carry the top's power mesh and no signals. M7 straps bridge it to the partitions' M6 supply pins and to the bands. Each partition has M1 and M2 rails with M5 and M6 straps, and M5 straps cross its banks' M4 supply rails at 4.32 um. A row that ends at a bank's halo is fed only from the nearest M5 strap, up to a strap pitch away, so an M5 strap pair stands 0.3 um outside every bank edge that faces rows: a clock buffer at the end of such a row dropped 0.92% of VDD without them (run 62) and 0.25% with them (run 76). The top's own M5 and M6 straps are half as dense as the partition's, since its cells stand only in the bands and channels. The engine is fed from microbumps over M9, a bump every 40 um in both directions for each rail, the VSS array offset by half a pitch, so that bumps of opposite rails stand 20 to 28 um apart, each a 15 um pad. Sign-off names source points spread across each pad on the M9 straps under it, 162 for each rail over the 373 x 249 um die; ``make greywacke-sources`` writes them from the routed DEF, and the own checks fail where the committed list differs (the first list, written for an earlier outline, left the north-east corner without bumps).
 
+The mesh on M8 and M9 is sized from the bump grid. Its straps are 2 um wide, the widest that the deck allows, and the rails alternate every 4 um, so each rail has a strap every 8 um in both directions. Since 40 um is five of those pitches and the VSS array stands 20 um (two and a half pitches) from the VDD array, a strap of each bump's own rail runs through the bump's middle in both directions, and the sign-off's middle source point of each pad lies on a crossing of two straps of its rail. Each partition's current enters the top along a column at the partition's centre, where its M6 pins meet the top's M7 straps. The first VDD column stands at x = 8 um, so those columns lie 8.6 and 11.4 um from the nearest bump columns of the two rails for the west partitions, and 11.5 and 8.5 um for the east ones. The first mesh, 1.6 um straps with each rail every 20 um, had no VSS strap under any VSS bump and dropped 4.38% on VSS and 2.01% on VDD at the top (run 101). On the same routed layout this mesh dropped 1.72% and 1.59% (trial on run 101), and run 107 measures the same, 1.72% on VSS and 1.59% on VDD, at the centres of ``u_deposit2`` and ``u_deposit3``.
+
 The expected power density is about 2 W/mm2: 40 macros at the specification's estimate of 1.8 mW, plus the logic. The static drop limit of 2.5% per rail is shared out as 0.5% inside a partition and 2.0% at the top, because the drops of the two levels add. The register file's own Liberty power figures are placeholders, so power and drop are computed on a run-time copy of the view without its power groups, and each macro counts exactly 1.8 mW. Every figure that rests on that model is an estimate.
 
 Port budgets

@@ -1057,3 +1057,63 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no routing marker, no LVS short, deck passes on 190 sampled windows
      - 60,080
      - `Bank pins, clock trunk and the configuration's way <14-bank-pins-trunk-and-regions.rst>`_
+   * - 102
+     - greywacke
+     - bump mesh of 2 um straps, test_mode free in the ECO, west partitions' scan ports on the west edge; floorplan to GDS (layout tool's timing)
+     - +0.5
+     - 0.00
+     - +26.1 (SS), +7.2 (FF)
+     - route left 51 router violations
+     - 25 router markers at ghost bank 0's pin edge
+     - 60,201
+     - `Bump mesh, scan ports and the ECO stage's last repairs <15-bump-mesh-and-eco-repairs.rst>`_
+   * - 103
+     - greywacke
+     - run 102's ECO stage, markers' nets and over-slew nets routed again, three rounds (layout tool's timing)
+     - +0.4
+     - 0.00
+     - +26.2 (SS), +7.0 (FF)
+     - 
+     - 5 router markers
+     - 60,201
+     - `Bump mesh, scan ports and the ECO stage's last repairs <15-bump-mesh-and-eco-repairs.rst>`_
+   * - 104
+     - greywacke
+     - run 102's ECO stage, markers' nets alone routed again, three rounds (layout tool's timing)
+     - +0.6
+     - 0.00
+     - +26.1 (SS), +7.1 (FF)
+     - 
+     - 12 router markers
+     - 60,201
+     - `Bump mesh, scan ports and the ECO stage's last repairs <15-bump-mesh-and-eco-repairs.rst>`_
+   * - 105
+     - greywacke
+     - run 102's ECO stage, nets within 5 um of markers routed again; sign-off of ir, electrical and slack
+     - +9.3
+     - 0.00
+     - +26.2 (SS), +5.5 (FF)
+     - 
+     - no router marker; 68 slew pins at SS; IR VDD 1.59%, VSS 1.72%
+     - 60,201
+     - `Bump mesh, scan ports and the ECO stage's last repairs <15-bump-mesh-and-eco-repairs.rst>`_
+   * - 106
+     - greywacke
+     - run 105 and over-slew data nets routed again; sign-off of electrical
+     - 
+     - 
+     - 
+     - 
+     - no router marker; 26 slew pins at SS
+     - 60,201
+     - `Bump mesh, scan ports and the ECO stage's last repairs <15-bump-mesh-and-eco-repairs.rst>`_
+   * - 107
+     - greywacke
+     - run 106 and a last repair_design with scan_en and test_mode free; GDS and whole sign-off
+     - +10.0
+     - 0.00
+     - +25.7 (SS), +5.3 (FF)
+     - 
+     - no router marker, short or open; deck passes on 190 sampled windows; SIGNOFF PASS, 29 checks
+     - 60,203
+     - `Bump mesh, scan ports and the ECO stage's last repairs <15-bump-mesh-and-eco-repairs.rst>`_

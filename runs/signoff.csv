@@ -15,3 +15,22 @@ deposit,setup_slack_ns,0.015066
 deposit,synth_cells,28315
 deposit,timed_endpoints,18062
 deposit,wire_length_um,437929
+greywacke,bench_cycles,46697
+greywacke,bench_particles_per_cycle,0.9965
+greywacke,bench_rated_particles_per_cycle,1
+greywacke,bench_sparse_particles_per_cycle,0.962
+greywacke,cell_area_um2,9474.29
+greywacke,core_area_um2,91550.4
+greywacke,die_area_um2,92889.5
+greywacke,die_aspect,1.49892
+greywacke,excepted_endpoints,3903
+greywacke,exceptions,7
+greywacke,hold_slack_ns,0.00533
+greywacke,max_delays_ns,36.166
+greywacke,period_ns,0.952
+greywacke,power_mw,155.51
+greywacke,setup_slack_ns,0.009967
+greywacke,synth_cells,30208
+greywacke,throughput_ratio,0.9965
+greywacke,timed_endpoints,43969
+greywacke,wire_length_um,1.08996e+06
