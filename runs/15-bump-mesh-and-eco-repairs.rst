@@ -8,7 +8,7 @@ The bump mesh (trial on run 101, run 102)
 
 Run 101's M8 and M9 straps were 1.6 um wide with one strap of each rail every 20 um. Each partition's current enters the top along a column at its centre, where its M6 pins meet the top's M7 straps, and the sign-off's currents showed VSS taking the longer way on both layers:
 
-- no VSS strap on M8 ran under any VSS bump. The rows of VSS bumps stand at y = 40 + 40k um and the VSS straps at 31.1 and 51.1 um, so the current of each VSS pad climbed 5 to 7 um of M9 from the strap to the pad's source points (10.2 mA in one such segment, about 7 mV);
+- no VSS strap on M8 ran under any VSS bump. The rows of VSS bumps stand at y = 40 + 40k um and the VSS straps at 31.1 and 51.1 um, so the current of each VSS pad ran 4 to 6 um along M9 from a strap to the pad's source points (in the trial with 2.8 um straps, 10.2 mA in one such run, about 7 mV);
 - the VSS bump columns stood 12 to 18 um from the partitions' centre columns, against 2 to 5 um for VDD, and that current ran along the M8 straps at 0.25 ohm/um.
 
 The new mesh has straps of 2 um, the widest that the deck allows, and the rails alternate every 4 um on both layers, each rail every 8 um. Since 40 um is five of those pitches and the VSS array stands 20 um from the VDD array, a strap of each bump's own rail runs through its middle both ways, and the middle source point of every pad lies on a crossing of two straps of its rail. The first VDD column moves to x = 8 um, which puts the partitions' centre columns 8.5 to 11.5 um from the nearest bump column of either rail.
@@ -42,7 +42,7 @@ The three slew pins of run 101 sat on ``rst_n AND test_mode`` and its inverse, t
 Scan ports of the west partitions (run 102)
 -------------------------------------------
 
-Chain 3 of each partition ends at a register of its drain, about 200 ps of buffered wire from its ``scan_out`` pin. From the vertical channel's south mouth, where all scan ports stood, the top added 185 um and 105 ps for ``u_deposit0``, and its ``scan_out[3]`` missed by 7.3 ps in the layout tool's timing and by 5.9 ps in flat timing; the other three chain-3 ports were at -1.2, +0.3 and +2.1 ps in the layout tool's timing. The partitions' scan pins face the horizontal channel, so the chains of ``u_deposit0`` and ``u_deposit2`` (bits 0 to 3 and 8 to 11) now leave on the west edge at that channel's mouth, about 90 um from their pins. In run 107 sign-off's worst output path is ``scan_out[7]`` of ``u_deposit1`` at +55.4 ps, and flat timing has no scan port among its worst paths.
+Chain 3 of each partition ends at a register of its drain, about 200 ps of buffered wire from its ``scan_out`` pin. From the vertical channel's south mouth, where all scan ports stood, the top added 185 um and 105 ps for ``u_deposit0``, and its ``scan_out[3]`` missed by 7.3 ps in the layout tool's timing and by 5.9 ps in flat timing; the other three chain-3 ports were at -1.2, +0.3 and +2.1 ps in the layout tool's timing. The partitions' scan pins face the horizontal channel, so the chains of ``u_deposit0`` and ``u_deposit2`` (bits 0 to 3 and 8 to 11) now leave on the west edge at that channel's mouth, about 90 um from their pins. In run 107 sign-off's worst output path is ``scan_out[7]`` of ``u_deposit1`` at +55.4 ps, and flat timing's worst path is an ingress port (+1.1 ps).
 
 Router markers at a ghost bank (runs 102 to 105)
 ------------------------------------------------
