@@ -126,4 +126,4 @@ Left open
 - ``make eol-timing`` times the top alone on its hand-off views at -2.6 ps at SS, at ``scan_out[7]``, where the hand-off SDC counts the port budget from a register of the ghost unit; sign-off passes the path at +55.4 ps and flat timing passes it too. Not worked on.
 - Little slack is left: +10.0 ps setup at SS and +5.3 ps hold at FF at sign-off, +1.1 ps setup in flat timing, on the ingress ports, and the worst data slew at SS is 89.7 ps against 90 ps.
 - The route stage itself still leaves violations at ghost bank 0's pin edge and long detours in the east band; the ECO stage mends them. The cause of the difference from run 101, which routed that edge clean, was not found: the grid near the bank differs only in where the M7 to M8 vias stand.
-- ``make signoff`` as one command from a clean clone was not run on these layouts.
+- ``make signoff`` as one command from a clean clone was not run on these layouts. In the clean clone, ``signoff run signoff/deposit.toml`` gave SIGNOFF PASS deposit (28 passed, the record check passing against ``runs/signoff.csv``, the lock check not applicable in that folder); the top's whole sign-off ran in the working build only, on a layout that the clean clone reproduces byte for byte.
