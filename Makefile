@@ -353,9 +353,10 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/deposit.toml --early $(BUILD)/deposit/place.def -j 4 --out $(CI)/deposit-early
 	$(SIGNOFF) run signoff/greywacke.toml --early $(BUILD)/greywacke/synth.v -D deposit_views=$(BUILD)/deposit -j 4 --out $(CI)/greywacke-early
 
-# The project's own short checks: four-state start, latency, and scan shift on the placed partition.
+# The project's own short checks: four-state start, latency, scan shift on the placed partition
+# and the ghost unit's window relation.
 ci-own: ci-flow
-	$(MAKE) fourstate latency deposit-scan
+	$(MAKE) fourstate latency deposit-scan ghost-relation
 	python3 scripts/layout_figures.py $(BUILD)/deposit/place.def
 
 # OWN CHECKS
@@ -426,6 +427,55 @@ ghost-proof:
 		PASS) echo "GHOST PROOF PASS: $(GHOST_PROOF_EDIT) changes no output";; \
 		FAIL) echo "GHOST PROOF FAIL: $(GHOST_PROOF_EDIT) changes an output, trace in $(GHOST_PROOF_DIR)/ghost_miter/engine_0"; exit 1;; \
 		*) echo "GHOST PROOF FAIL: undecided ($${status:-no status})"; exit 1;; \
+	esac
+
+# GHOST UNIT WINDOW RELATION
+# Survivor 92 by induction over one cycle (scripts/ghost_relation.py): the two copies of
+# ghost-proof, with every flip-flop turned into a present-value input and a next-value output,
+# share every flip-flop but the window position, and the check proves that a relation on the
+# window position that holds now holds in the next cycle with every output equal. Reset and
+# scan enable are free except while the window positions differ. GHOST_RELATION_EDIT names the
+# changed copy.
+GHOST_RELATION_DIR ?= $(BUILD)/checks/ghost_relation
+GHOST_RELATION_EDIT ?= tests/cases/ghost_window_commit.sed
+
+.PHONY: ghost-relation
+ghost-relation:
+	@rm -rf $(GHOST_RELATION_DIR) && mkdir -p $(GHOST_RELATION_DIR)/gold $(GHOST_RELATION_DIR)/gate
+	@cp $(GHOST_PROOF_RTL) $(GHOST_RELATION_DIR)/gold/
+	@changed=0; \
+	for file in $(GHOST_RELATION_DIR)/gold/*.sv; do \
+		edited=$(GHOST_RELATION_DIR)/gate/$$(basename $$file); \
+		sed -f $(GHOST_RELATION_EDIT) $$file > $$edited; \
+		cmp -s $$file $$edited || { echo "ghost-relation: $(GHOST_RELATION_EDIT) changes $$(basename $$file)"; changed=1; }; \
+	done; \
+	[ $$changed = 1 ] || { echo "GHOST RELATION FAIL: $(GHOST_RELATION_EDIT) changes nothing"; exit 1; }
+	@for side in gold gate; do \
+		yosys -q -l $(GHOST_RELATION_DIR)/$$side.log -p "read_slang --top ghost_unit \
+			--blackboxed-module regfile_128x64 --blackboxed-module ICGx1_ASAP7_75t_L \
+			$(GHOST_RELATION_DIR)/$$side/*.sv $(GHOST_PROOF_MODELS); \
+			hierarchy -top ghost_unit; proc; flatten; opt_clean -purge; \
+			expose -evert t:regfile_128x64; chformal -remove; setundef -zero; \
+			write_rtlil $(GHOST_RELATION_DIR)/$$side.il" \
+			|| { echo "GHOST RELATION FAIL: the $$side copy did not read"; exit 1; }; \
+		python3 scripts/clock_gate_enables.py $(GHOST_RELATION_DIR)/$$side.il $(GHOST_RELATION_DIR)/$$side.enabled.il \
+			|| { echo "GHOST RELATION FAIL: clock gates of the $$side copy"; exit 1; }; \
+		yosys -q -p "read_rtlil $(GHOST_RELATION_DIR)/$$side.enabled.il; dffunmap; expose -evert-dff; \
+			rename ghost_unit $$side; hierarchy -top $$side; write_rtlil $(GHOST_RELATION_DIR)/$$side.turned.il" \
+			|| { echo "GHOST RELATION FAIL: the $$side copy's flip-flops were not turned into ports"; exit 1; }; \
+	done
+	@python3 scripts/ghost_relation.py $(GHOST_RELATION_DIR)/gold.enabled.il $(GHOST_RELATION_DIR)/gold.turned.il \
+		$(GHOST_RELATION_DIR)/gate.turned.il $(GHOST_RELATION_DIR)/step.v || { echo "GHOST RELATION FAIL: no harness"; exit 1; }
+	@yosys -q -p "read_rtlil $(GHOST_RELATION_DIR)/gold.turned.il; read_rtlil $(GHOST_RELATION_DIR)/gate.turned.il; \
+		write_rtlil $(GHOST_RELATION_DIR)/pair.il" || { echo "GHOST RELATION FAIL: no pair"; exit 1; }
+	@cp tests/ghost_relation.sby $(GHOST_RELATION_DIR)/
+	@cd $(GHOST_RELATION_DIR) && sby -f ghost_relation.sby > sby.log 2>&1; \
+	grep -h "summary: Elapsed clock time" sby.log | sed "s/.*summary: /ghost-relation: /"; \
+	status=$$(cat ghost_relation/status 2>/dev/null | cut -d" " -f1); \
+	case "$$status" in \
+		PASS) echo "GHOST RELATION PASS: $(GHOST_RELATION_EDIT) changes no output while reset and scan enable stay low with the window positions apart";; \
+		FAIL) echo "GHOST RELATION FAIL: $(GHOST_RELATION_EDIT) breaks the relation or an output in one step, model in $(GHOST_RELATION_DIR)/ghost_relation/engine_0"; exit 1;; \
+		*) echo "GHOST RELATION FAIL: undecided ($${status:-no status})"; exit 1;; \
 	esac
 
 # FLAT TIMING
