@@ -272,7 +272,7 @@ Timing at end of life
      - +22.6
      - +7.0
 
-The top's miss alone is at ``scan_out[7]``, where the hand-off SDC counts the port budget from a register of the ghost unit. Sign-off passes that path at +55.4 ps and flat timing passes it too.
+The top's miss alone is at ``scan_out[7]``, which sign-off passes at +55.4 ps and flat timing passes too. The hand-off SDC names a register of the ghost unit as the budget's reference, but the reference is not the cause: with sign-off's reference and parasitics the layout tool's timer still gives -2.7 ps. That timer captures an output budget at the reference register's early clock arrival (351.8 ps at SS, with 17.2 ps of pessimism removed), and sign-off's timer at its late arrival (427.0 ps). The budget counts from the register's mean arrival, midway between the two (389.4 ps), where the path has +17.7 ps by hand calculation. A chip team's timer may take either side, so every output budget of the top is read with that spread in mind.
 
 ``make clock-report`` lists every clock net of each level upstream of the leaf buffers by layer, against M5 and M6 in the partition and M6 and M7 at the top, and the largest transitions at SS, TT and FF on the hand-off views. On run 97's partition every trunk stays on its layers, and the largest transitions at SS are 48.0 ps on a clock pin and 88.1 ps on data, none over its limit. On run 107's top every trunk stays on its layers too. Its largest data transition at SS is 89.8 ps, and on clock pins it reads 57.9 ps at SS (62 pins over 50 ps, at leaf buffers behind clock gates), 50.7 ps at TT (one pin) and 49.0 ps at FF. Sign-off judges clock transitions at TT, where its worst clock pin is at 32.0 ps.
 

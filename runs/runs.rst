@@ -1117,3 +1117,23 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes on 190 sampled windows; SIGNOFF PASS, 29 checks
      - 60,203
      - `Bump mesh, scan ports and the ECO stage's last repairs <15-bump-mesh-and-eco-repairs.rst>`_
+   * - 108
+     - both
+     - ``make signoff`` from a fresh clone of 692e47b with an empty build: both layouts rebuilt byte for byte as runs 97 and 107, whole sign-off of each level, own checks
+     - +15.1 (deposit), +10.0 (greywacke)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +5.3 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 30 checks
+     - 8,456 (deposit), 60,203 (greywacke)
+     - `Sign-off from a clean clone, the window relation and the end-of-life gap <16-clean-signoff-and-window-relation.rst>`_
+   * - 109
+     - greywacke
+     - ``make ghost-relation``: survivor 92 by induction over one cycle, PASS in 524 s; ``ghost_idle_ring.sed`` fails it in 83 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Sign-off from a clean clone, the window relation and the end-of-life gap <16-clean-signoff-and-window-relation.rst>`_
