@@ -107,4 +107,4 @@ Not checked
 
 - ``make ghost-relation`` leaves out a reset or a scan enable while the window positions differ, as above. It also takes the clock gates as enables, as the proof does, and cuts the banks out with their read data shared.
 - The midway figure for ``scan_out[7]`` (+17.7 ps) is a hand calculation from the two timers' arrivals, not a timer's report.
-- The CI run on the commit that adds ``ghost-relation`` is recorded in the README.
+- CI (``.ci/run`` with an empty HOME) passed on a fresh clone of commit 3c83194 in 1,222 s, ``ghost-relation`` included (465 s of it).
