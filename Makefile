@@ -193,6 +193,14 @@ $(BUILD)/$1/final.gds: $(BUILD)/$1/gds.hash
 		-rd top=$1 -rd lefs="$(KIT_LEFS) $$($1_LAYOUT_LEFS)" -rd cells="$(KIT_GDS)" -rd blocks="$$($1_GDS_BLOCKS)" \
 		-rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		> $(BUILD)/$1/gds.log 2>&1 || { tail -20 $(BUILD)/$1/gds.log; exit 1; }
+
+# The routed picture is drawn from the final DEF, wires included.
+$(BUILD)/$1/routed_picture.hash: $(BUILD)/$1/final.odb FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/final.def flow/picture.tcl flow/settings/kit.tcl $$($1_LAYOUT_LEFS))
+
+$(BUILD)/$1/$1_routed.png: $(BUILD)/$1/routed_picture.hash
+	DEF=$(BUILD)/$1/final.def IMAGE=$$@ BLOCK_LEFS="$$($1_LAYOUT_LEFS)" \
+	$(VIEW_RUN) flow/picture.tcl > $(BUILD)/$1/routed_picture.log 2>&1 || { tail -20 $(BUILD)/$1/routed_picture.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
@@ -317,12 +325,13 @@ include tools/equivalence/equivalence.mk
 FORCE:
 
 # PICTURES FOR THE RUN RECORDS
-# Small copies of each level's placed picture, for runs/ and the README.
+# Small copies of each level's placed and routed pictures, for runs/ and the README (the
+# routed top).
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png)
-	for level in $(LEVELS); do \
-		$(IMAGE_SHRINK) $(BUILD)/$$level/$${level}_placed.png runs/$${level}_placed.png; \
-	done
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png $(BUILD)/$(level)/$(level)_routed.png)
+	for level in $(LEVELS); do for stage in placed routed; do \
+		$(IMAGE_SHRINK) $(BUILD)/$$level/$${level}_$$stage.png runs/$${level}_$$stage.png; \
+	done; done
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench with its coverage and mutants at both levels, the
