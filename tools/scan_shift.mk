@@ -17,13 +17,15 @@ $(SCAN_DIR)/cells.f:
 	@ls $(SCAN_DIR)/cells/*.v > $@
 
 # The kit's models carry no delays, so they run without their specify blocks.
-# Arguments: the level, its hardened blocks, the testbench's define.
+# Arguments: the level, its hardened blocks, the testbench's define. SCAN_NETLIST_LEVEL names
+# another netlist of the level, such as an ECO's, whose chains must match the same scan lines.
 define scan_rules
+SCAN_NETLIST_$1 ?= build/$1/place.v
 .PHONY: $1-scan
 $1-scan: $(SCAN_DIR)/cells.f
-	@test -f build/$1/place.v || { echo "SCAN FAIL: no build/$1/place.v, which make $1-place writes"; exit 1; }
+	@test -f $$(SCAN_NETLIST_$1) || { echo "SCAN FAIL: no $$(SCAN_NETLIST_$1), which make $1-place writes"; exit 1; }
 	@rm -rf $(SCAN_DIR)/$1 && mkdir -p $(SCAN_DIR)/$1
-	@cp build/$1/place.v $(SCAN_DIR)/$1/traced.v
+	@cp $$(SCAN_NETLIST_$1) $(SCAN_DIR)/$1/traced.v
 	@for block in $2; do cp build/$$$$block/place.v $(SCAN_DIR)/$1/$$$$block.v; done
 	@python3 tests/scan_chains.py $(SCAN_DIR)/$1/traced.v --top $1 $(foreach block,$2,--block $(block)=$(SCAN_DIR)/$1/$(block).v) \
 		--log build/$1/place.log --out $(SCAN_DIR)/$1/chains.args > $(SCAN_DIR)/$1/chains.txt
