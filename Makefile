@@ -321,6 +321,7 @@ greywacke-sources-check: $(BUILD)/greywacke/final.odb
 		|| { echo "SOURCES FAIL: $(SOURCES_FILE) differs from the bumps of the routed DEF (make greywacke-sources)"; exit 1; }
 
 include tools/equivalence/equivalence.mk
+include eco/eco.mk
 
 FORCE:
 
@@ -337,8 +338,9 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png $(BUIL
 # The README's test command: the bench with its coverage and mutants at both levels, the
 # partition through placement with the flow's own checks, equivalence of its netlist, the
 # constraints at every level before routing, the floorplan check and the project's own short
-# checks. Each sign-off run gets a folder of its own, because a run empties its folder. The
-# two levels' function checks run side by side, four jobs each.
+# checks, with the function checks and the four-state start of ECO 1's patched copy. Each
+# sign-off run gets a folder of its own, because a run empties its folder. The function
+# checks of the two levels and of the ECO run side by side, four jobs each.
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -346,14 +348,17 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci: tools-check ci-function ci-flow ci-early ci-own
 
-ci-function:
+ci-function: eco-sources
 	@mkdir -p $(CI); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml --only $(CI_FUNCTION) -j 4 --out $(CI)/deposit-function \
 		> $(CI)/deposit-function.log 2>&1 & deposit=$$!; \
+	$(SIGNOFF) run signoff/greywacke-eco1.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
+		--out $(CI)/greywacke-eco1-function > $(CI)/greywacke-eco1-function.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/greywacke.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
 		--out $(CI)/greywacke-function > $(CI)/greywacke-function.log 2>&1 || status=1; \
 	wait $$deposit || status=1; \
-	cat $(CI)/deposit-function.log $(CI)/greywacke-function.log; \
+	wait $$eco || status=1; \
+	cat $(CI)/deposit-function.log $(CI)/greywacke-function.log $(CI)/greywacke-eco1-function.log; \
 	exit $$status
 
 ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywacke-synth
@@ -365,7 +370,7 @@ ci-early: ci-flow
 # The project's own short checks: four-state start, latency, scan shift on the placed partition
 # and the ghost unit's window relation.
 ci-own: ci-flow
-	$(MAKE) fourstate latency deposit-scan ghost-relation
+	$(MAKE) fourstate eco-fourstate latency deposit-scan ghost-relation
 	python3 scripts/layout_figures.py $(BUILD)/deposit/place.def
 
 # OWN CHECKS
@@ -489,9 +494,11 @@ ghost-relation:
 
 # FLAT TIMING
 # The top's routed netlist with each partition's routed netlist and parasitics in place of its
-# timing view, one corner a session, in each mode.
+# timing view, one corner a session, in each mode. FLAT_TOP names another top's folder, such
+# as the ECO's.
 FLAT_DIR := $(BUILD)/checks/flat
 FLAT_CORNERS := SS FF
+FLAT_TOP := $(BUILD)/greywacke
 
 .PHONY: flat-timing
 flat-timing: $(BUILD)/greywacke/final.odb $(BUILD)/deposit/final.odb
@@ -500,7 +507,7 @@ flat-timing: $(BUILD)/greywacke/final.odb $(BUILD)/deposit/final.odb
 		for corner in $(FLAT_CORNERS); do \
 			MODE=$$mode CORNER=$$corner CHECKS="setup hold" THREADS=$(SESSION_THREADS) \
 			REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.txt SDC=constraints/greywacke_$$mode.sdc \
-			TOP_NETLIST=$(BUILD)/greywacke/final.v TOP_SPEF=$(BUILD)/greywacke/final.spef \
+			TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
 			BLOCK_NETLIST=$(BUILD)/deposit/final.v BLOCK_SPEF=$(BUILD)/deposit/final.spef \
 			$(PNR_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 \
 				|| { tail -20 $(FLAT_DIR)/flat_$${mode}_$$corner.log; echo "FLAT TIMING FAIL: $$mode $$corner did not run"; exit 1; }; \
@@ -608,16 +615,18 @@ layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
 	python3 scripts/layout_figures.py $(BUILD)/greywacke/final.def --lef $(BUILD)/deposit/deposit.lef
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on the partition and then on the
-# top, and the project's own checks. The IR split reads both sign-off reports.
+# Every level from its sources to GDS and ECO 1 on the top, the sign-off command on the
+# partition, the top and the ECO's top in turn, and the project's own checks on both tops.
+# The IR split reads the sign-off reports.
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff own-checks
-signoff: deposit-gds deposit-abstract-routed greywacke-gds
+signoff: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds
 	@mkdir -p $(CI); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit || status=1; \
 	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 || status=1; \
+	$(MAKE) -k own-checks eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: fourstate latency deposit-scan greywacke-scan flat-timing clock-layers layout-figures greywacke-sources-check

@@ -134,7 +134,7 @@ Every record of a frame precedes that frame's end record, and no record of the n
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Reads of unlisted addresses return zero and writes to them are ignored. Every response is OKAY. Fields that the table does not list read as zero.
+All registers are 32 bits wide at word addresses. The table lists words 0 to 23 (0x000 to 0x05C), and every address from 0x060 to 0xFFC is unlisted. Reads of unlisted addresses return zero and writes to them are ignored. Fields that the table does not list read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,24 @@ All registers are 32 bits wide at word addresses. Reads of unlisted addresses re
 
 ``ORIGIN``, ``FINE_OFFSET`` and the boxes are shadow registers. Reading them returns the shadow. The core works from a copy of the committed configuration, which it loads when the core reset ends and at the first frame boundary after a commit. All shadow and committed fields reset to zero, so after both resets no patch is enabled.
 
+The response code depends on the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - release
+     - listed address
+     - unlisted address
+   * - 1.1
+     - OKAY
+     - OKAY
+   * - 1.2 (ECO 1)
+     - OKAY
+     - SLVERR (``2'b10`` on ``s_axi_bresp`` or ``s_axi_rresp``). The read still returns zero and the write is still ignored.
+
+A write response gives the code of the address of the write that it answers, and a read response that of the read whose data it carries. An address that waits on the bus while a response is held does not change the response.
+
 Where requests meet
 -------------------
 
@@ -202,6 +220,18 @@ Where requests meet
      - the read returns the value from before the write
    * - AXI write address and write data arriving in different cycles
      - the engine waits for both, then writes and responds
+   * - accesses to listed and unlisted addresses back to back, on either channel or both
+     - each is answered by its own address, OKAY for a listed one and SLVERR for an unlisted one
+   * - a write to an unlisted address waiting on the bus while the response to another write is held
+     - the held response keeps the code of its own address. The waiting write is taken after that response and answers SLVERR.
+   * - a write to an unlisted address whose address is taken and whose data is late, while a read of a listed register goes through
+     - the read returns the register with OKAY. The write answers SLVERR once its data arrives, and no register changes.
+   * - a write to a listed register whose data is late, while a read of an unlisted address goes through
+     - the read returns zero with SLVERR. The write answers OKAY once its data arrives.
+   * - a read or a write of an unlisted address waiting when ``axi_rst_n`` ends
+     - taken in the same cycle as an access to a listed address would be, and answered SLVERR. The read returns zero.
+   * - a read and a write of the same unlisted address in one ``axi_clk`` cycle
+     - both answer SLVERR. The read returns zero and the write is ignored.
    * - a commit while a frame is in flight
      - the frame keeps the configuration it started with; the commit is loaded at the frame's end, after its last record has been sent
    * - two commits before a frame boundary
@@ -210,6 +240,8 @@ Where requests meet
      - they do not change what the commit loads
    * - a particle outside the mesh
      - dropped and counted in ``DROP_COUNT``; it does not close the open tile
+
+The outcomes that give SLVERR are those of release 1.2. Release 1.1 answers OKAY in those cases, with the same data and the same effect on the registers.
 
 Resets
 ------
