@@ -17,10 +17,12 @@ $(SCAN_DIR)/cells.f:
 	@ls $(SCAN_DIR)/cells/*.v > $@
 
 # The kit's models carry no delays, so they run without their specify blocks.
-# Arguments: the level, its hardened blocks, the testbench's define. SCAN_NETLIST_LEVEL names
-# another netlist of the level, such as an ECO's, whose chains must match the same scan lines.
+# Arguments: the level, its hardened blocks, the testbench's define. SCAN_NETLIST_LEVEL and
+# SCAN_LOG_LEVEL name another netlist of the level, such as an ECO's, and the scan lines that
+# its chains must match.
 define scan_rules
 SCAN_NETLIST_$1 ?= build/$1/place.v
+SCAN_LOG_$1 ?= build/$1/place.log
 .PHONY: $1-scan
 $1-scan: $(SCAN_DIR)/cells.f
 	@test -f $$(SCAN_NETLIST_$1) || { echo "SCAN FAIL: no $$(SCAN_NETLIST_$1), which make $1-place writes"; exit 1; }
@@ -28,7 +30,7 @@ $1-scan: $(SCAN_DIR)/cells.f
 	@cp $$(SCAN_NETLIST_$1) $(SCAN_DIR)/$1/traced.v
 	@for block in $2; do cp build/$$$$block/place.v $(SCAN_DIR)/$1/$$$$block.v; done
 	@python3 tests/scan_chains.py $(SCAN_DIR)/$1/traced.v --top $1 $(foreach block,$2,--block $(block)=$(SCAN_DIR)/$1/$(block).v) \
-		--log build/$1/place.log --out $(SCAN_DIR)/$1/chains.args > $(SCAN_DIR)/$1/chains.txt
+		--log $$(SCAN_LOG_$1) --out $(SCAN_DIR)/$1/chains.args > $(SCAN_DIR)/$1/chains.txt
 	@sed -f $(or $(SCAN_EDIT),/dev/null) $(SCAN_DIR)/$1/traced.v > $(SCAN_DIR)/$1/simulated.v
 	@if [ -n "$(SCAN_EDIT)" ]; then \
 		cmp -s $(SCAN_DIR)/$1/traced.v $(SCAN_DIR)/$1/simulated.v && echo "$1-scan: $(SCAN_EDIT) changes nothing" \
