@@ -237,20 +237,24 @@ HANDOFF_BLOCK_LIBS := $(HANDOFF)/deposit/deposit_ss.lib
 HANDOFF_SCRIPTS := flow/handoff.tcl scripts/check_views.tcl scripts/check_gds.py
 
 .PHONY: handoff
-handoff: $(HANDOFF_LOGS)/deposit_checks.txt $(HANDOFF_LOGS)/greywacke_checks.txt
-	@grep -h "PASS\|FAIL" $^
+handoff: $(HANDOFF_LOGS)/deposit_checks.txt $(HANDOFF_LOGS)/greywacke_checks.txt eco-handoff
+	@grep -h "PASS\|FAIL" $(filter %.txt,$^)
+
+# A level's routed results come from build/LEVEL unless FINAL_DIR_LEVEL names another folder,
+# as the ECO's hand-off does for the top.
+final_dir = $(or $(FINAL_DIR_$1),$(BUILD)/$1)
 
 # Arguments: the level, the LEFs and slow-corner views of its blocks. The GDS, the netlist and
 # the SPEF are the routed level's, and each mode's SDC is written from the routed database.
 define handoff_views
 	@rm -rf $(HANDOFF)/$1 $(HANDOFF_LOGS)/$1_* && mkdir -p $(HANDOFF)/$1 $(HANDOFF_LOGS)
-	cp $(BUILD)/$1/final.gds $(HANDOFF)/$1/$1.gds
-	cp $(BUILD)/$1/final.v $(HANDOFF)/$1/$1.v
-	cp $(BUILD)/$1/final.spef $(HANDOFF)/$1/$1_ss.spef
+	cp $(call final_dir,$1)/final.gds $(HANDOFF)/$1/$1.gds
+	cp $(call final_dir,$1)/final.v $(HANDOFF)/$1/$1.v
+	cp $(call final_dir,$1)/final.spef $(HANDOFF)/$1/$1_ss.spef
 	ln -f $(HANDOFF)/$1/$1_ss.spef $(HANDOFF)/$1/$1_tt.spef
 	ln -f $(HANDOFF)/$1/$1_ss.spef $(HANDOFF)/$1/$1_ff.spef
 	@for mode in $(MODES); do \
-		LEVEL=$1 RESULTS=$(HANDOFF)/$1 THREADS=$(SESSION_THREADS) DATABASE=$(BUILD)/$1/final.odb \
+		LEVEL=$1 RESULTS=$(HANDOFF)/$1 THREADS=$(SESSION_THREADS) DATABASE=$(call final_dir,$1)/final.odb \
 		SPEF=$(HANDOFF)/$1/$1_ss.spef SDC=constraints/$1_$$mode.sdc OUT_SDC=$(HANDOFF)/$1/$1_$$mode.sdc \
 		PINS=$(HANDOFF)/$1/$1_pins.txt BLOCK_LEFS="$2" BLOCK_LIBS="$3" \
 		$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$1_$$mode.log 2>&1 \
@@ -274,7 +278,7 @@ endef
 
 define check_gds
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(STREAM_RUN) scripts/check_gds.py -rd gds_file=$(HANDOFF)/$1/$1.gds \
-		-rd def_file=$(BUILD)/$1/final.def -rd top=$1 -rd blocks="$2" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		-rd def_file=$(call final_dir,$1)/final.def -rd top=$1 -rd blocks="$2" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		> $(HANDOFF_LOGS)/$1_gds.log 2>&1; \
 	status=$$?; \
 	grep -h "^ok\|^MISS\|^GDS" $(HANDOFF_LOGS)/$1_gds.log || { tail -20 $(HANDOFF_LOGS)/$1_gds.log; echo "GDS FAIL: $1, no verdict"; }; \
@@ -293,7 +297,7 @@ $(HANDOFF_LOGS)/deposit_checks.txt: $(BUILD)/deposit/final.odb $(BUILD)/deposit/
 
 # The top's views are checked once with the partition's hand-off views in its place, and once
 # as a hierarchy with the partition's netlist and SPEF in each instance.
-$(HANDOFF_LOGS)/greywacke_checks.txt: $(BUILD)/greywacke/final.odb $(BUILD)/greywacke/final.gds \
+$(HANDOFF_LOGS)/greywacke_checks.txt: $(call final_dir,greywacke)/final.odb $(call final_dir,greywacke)/final.gds \
 		$(HANDOFF_LOGS)/deposit_checks.txt $(CONSTRAINTS) $(FLOW_COMMON) $(HANDOFF_SCRIPTS)
 	$(call handoff_views,greywacke,$(HANDOFF_BLOCK_LEFS),$(HANDOFF_BLOCK_LIBS))
 	cat $(HANDOFF)/deposit/deposit.v $(HANDOFF)/greywacke/greywacke.v > $(HANDOFF)/greywacke/greywacke_hier.v
@@ -616,7 +620,8 @@ layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
 
 # SIGN-OFF
 # Every level from its sources to GDS and ECO 1 on the top, the sign-off command on the
-# partition, the top and the ECO's top in turn, and the project's own checks on both tops.
+# partition, then on the top and the ECO's top side by side (run 110's top sign-off peaked at
+# 18.1 GB, so the two fit in 48 GB), and the project's own checks on both tops.
 # The IR split reads the sign-off reports.
 SIGNOFF_DIR := $(BUILD)/signoff
 
@@ -624,8 +629,11 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds
 	@mkdir -p $(CI); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit || status=1; \
-	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke || status=1; \
-	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 || status=1; \
+	mkdir -p $(SIGNOFF_DIR); \
+	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke > $(SIGNOFF_DIR)/greywacke.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; cat $(SIGNOFF_DIR)/greywacke.log; \
+	wait $$eco || status=1; cat $(SIGNOFF_DIR)/greywacke-eco1.log; \
 	$(MAKE) -k own-checks eco-own-checks || status=1; \
 	exit $$status
 

@@ -230,3 +230,45 @@ The floorplan was drawn again from the top's real content (a square partition, a
      - ``registers`` (a commit in mid-frame)
 
 Checked and found sound: the partition's area (53.8% of its core), six banks and three channels in its width, the 259 drain pins in the 41.9 um corridor, the die of 373.1 x 248.9 um at 1.50:1 with 12 um channels, the partition port budget with 220 ps for a hop, the configuration bus delay along the north band (about 335 ps derated), the clock layers against the layer directions, and the IR split.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (*ECO 1: SLVERR for unlisted register addresses*) was reviewed from the requirements, the interface and the plan with its RTL patch. The cases worked through were writes to unlisted addresses while another write is held, in each order of address and data, a read in the first cycle after ``axi_rst_n`` ends, the response ports' output budget, room for the cells, the scan chains, and the frozen list and targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The new flop was left out of scan, while the top is full scan. The stated costs were also wrong. Scanning it touches three nets, not two (the scan enable gains a sink). Control from the ports assumes a tester on the AXI ports, which the chip's bus fabric drives. The six cells in front of D would be observed only through this flop.
+     - The flop is an SDFHx1 in chain 19, ahead of a flop on its own clock leaf, with that flop's scan enable. The ECO stage writes the scan lines with chain 19 one flop longer.
+     - ECO's scan shift check (20 chains, chain 19 at 1,136), which fails against release 1.1's lines
+   * - E2
+     - medium
+     - ``[frozen]`` listed filler cells under ``except``, but the check never counts fill among the start cells, and an entry that matches no change fails the check.
+     - The entry is dropped. Fill is taken out and put back with ``placement`` kept.
+     - ``frozen`` of greywacke-eco1 (it failed with the entry, on the ECO's first layout)
+   * - E3
+     - medium
+     - Neither response bit is reset or gated with its valid, so ``s_axi_rresp[1]`` is unknown after reset until the first read, and ``s_axi_bresp[1]`` until an address has been sampled. Release 1.1 drove both to 0.
+     - No gate: AXI4-Lite defines a response only while its valid is high, as ``rdata`` already is. The interface states it for release 1.2, and the four-state check watches ready and valid ports only.
+     - four-state check of the patched RTL
+   * - E4
+     - low
+     - The plan gave the cells' summed width as their area (4.4 um² against 1.25 um² for the cells then planned), and judged room by area instead of free sites.
+     - Restated as 91 sites (4.91 um, 1.33 um²), the flop at 25 sites, and placed by the legalizer with every start cell locked.
+     - ECO stage's placement check, ``placement`` of greywacke-eco1
+   * - E5
+     - low
+     - The ECO's own checks left out the SLVT share and utilization, and the plan named no threshold voltage for the new cells.
+     - The new cells are LVT, and the layout figures run on the ECO's layout.
+     - ``make eco-own-checks``
+
+Checked and found sound: the write response code in every order of address and data (the index holds from the address until the response is taken), the read response in the first cycle after reset and the bubble as ``rvalid`` falls, the bresp path at about 250 ps against 952 ps of output budget, the hold cell at FF (about +12 ps estimated), the clock leaf at 24 sinks after the ECO, a read and a write of one unlisted address in one cycle, resets of one domain, and the names that equivalence pairs.

@@ -1,9 +1,11 @@
 Integration of greywacke-cae
 ============================
 
-greywacke-cae is placed on the chip as a hard block, eight times. Each copy is the top level ``greywacke`` with its four partitions ``deposit`` and 40 register-file macros inside, fed from its own microbumps over M9, clocked by ``clk`` and by ``axi_clk`` divided from it, and built for the long-life grade of 1.05 GHz at SS, 0.63 V and 100 C. These notes give what the chip team needs to place and connect a copy. Both levels are signed off, the partition on run 97's layout and the top on run 107's (SIGNOFF PASS), and the figures below are on those layouts unless they name another run. The ports and records are in *Interface of greywacke-cae*, and the budgets behind them in *greywacke-cae specification*.
+greywacke-cae is placed on the chip as a hard block, eight times. Each copy is the top level ``greywacke`` with its four partitions ``deposit`` and 40 register-file macros inside, fed from its own microbumps over M9, clocked by ``clk`` and by ``axi_clk`` divided from it, and built for the long-life grade of 1.05 GHz at SS, 0.63 V and 100 C. These notes give what the chip team needs to place and connect a copy. The ports and records are in *Interface of greywacke-cae*, and the budgets behind them in *greywacke-cae specification*.
 
-The floorplan of both levels is still being changed, so we give sizes and pin positions as the make target that reports them, or with the run that measured them. ``make handoff`` prints the outline of each level and its pins on each edge, and writes a pin list with the edge, layer and centre of every pin.
+Release 1.1 (commit f4b831b) is the signed-off engine. Its release run (run 110) rebuilt the partition to run 97's layout and the top to run 107's, byte for byte, and gave SIGNOFF PASS at both levels with every own check passing, so the figures below, which name runs 97 and 107, are release 1.1's. ``make handoff`` prints the outline of each level and its pins on each edge, and writes a pin list with the edge, layer and centre of every pin.
+
+Release 1.2 adds ECO 1, which answers SLVERR for unlisted register addresses (*ECO 1: SLVERR for unlisted register addresses*). Its outline, pins, partitions and every start cell are those of release 1.1, and only ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` change at the ports. Until its sign-off from a clean checkout is recorded, release 1.1 is the one to integrate.
 
 Outline and pins
 ----------------

@@ -195,7 +195,7 @@ The response code depends on the release.
      - OKAY
      - SLVERR (``2'b10`` on ``s_axi_bresp`` or ``s_axi_rresp``). The read still returns zero and the write is still ignored.
 
-A write response gives the code of the address of the write that it answers, and a read response that of the read whose data it carries. An address that waits on the bus while a response is held does not change the response.
+A write response gives the code of the address of the write that it answers, and a read response that of the read whose data it carries. An address that waits on the bus while a response is held does not change the response. In release 1.2, ``s_axi_bresp`` and ``s_axi_rresp`` are defined only while ``s_axi_bvalid`` or ``s_axi_rvalid`` is high, as AXI4-Lite has it, and can be unknown after reset until the first access, like ``s_axi_rdata``.
 
 Where requests meet
 -------------------

@@ -15,7 +15,7 @@ The engine is a top level, ``greywacke``, and four hardened copies of one partit
 
 All four partitions accumulate the same open tile. The router deals the open tile's particles to them round robin, skipping a partition that has no credit, and the partitions' copies of the tile are summed on the way out. Every sum is 32-bit addition modulo 2^32, so the result does not depend on which partition took a particle or in what order.
 
-``COLUMNS`` is 9. A particle then takes three cycles in its partition, one z-plane a cycle, and the four partitions together take one particle a cycle. The plan allows 3, 7, 8 and 9. The RTL accepts only 9 and stops at elaboration otherwise: at 7 and 8 one cycle's products span two z-planes and meet in one bank, which this design does not arbitrate.
+``COLUMNS`` is 9. A particle then takes three cycles in its partition, one z-plane a cycle, and the four partitions together take one particle a cycle. The architects accept 3 to 9, and the plan allows 3, 7, 8 and 9, the values at which a particle's ceil(27/``COLUMNS``) cycles meet the rated throughput. The released RTL builds 9 only, and stops at elaboration at 3, 7 and 8: at 7 and 8 one cycle's products span two z-planes and meet in one bank, which this design does not arbitrate, and 3 was not built. This is a limitation of releases 1.1 and 1.2.
 
 Particles and levels
 --------------------

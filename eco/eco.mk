@@ -48,12 +48,13 @@ ECO_TOP := $(ECO)/greywacke
 eco-layout: $(ECO_TOP)/final.odb
 eco-gds: $(ECO_TOP)/final.gds
 
-$(ECO_TOP)/eco.hash: $(BUILD)/greywacke/final.odb $(greywacke_LAYOUT_LIBS) $(subst _ss.lib,_ff.lib,$(greywacke_LAYOUT_LIBS)) FORCE
-	$(call stamp,$@,$(BUILD)/greywacke/final.odb $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/greywacke.tcl \
+$(ECO_TOP)/eco.hash: $(BUILD)/greywacke/final.odb $(BUILD)/greywacke/place.odb $(greywacke_LAYOUT_LIBS) $(subst _ss.lib,_ff.lib,$(greywacke_LAYOUT_LIBS)) FORCE
+	$(call stamp,$@,$(BUILD)/greywacke/final.odb $(BUILD)/greywacke/place.log $(CONSTRAINTS) $(CORNERS_COMMON) flow/settings/greywacke.tcl \
 		flow/eco_slverr.tcl $(REGFILE_LIB) $(greywacke_LAYOUT_LIBS) $(subst _ss.lib,_ff.lib,$(greywacke_LAYOUT_LIBS)),$(PNR_VERSION))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/eco.hash
-	LEVEL=greywacke RESULTS=$(ECO_TOP) START=$(BUILD)/greywacke/final.odb SDC=$(greywacke_SDC) \
+	LEVEL=greywacke RESULTS=$(ECO_TOP) START=$(BUILD)/greywacke/final.odb SCAN_LOG=$(BUILD)/greywacke/place.log \
+	SDC=$(greywacke_SDC) \
 	BLOCK_LIBS="$(greywacke_LAYOUT_LIBS)" BLOCK_LEFS="$(greywacke_LAYOUT_LEFS)" \
 	$(PNR_RUN) flow/eco_slverr.tcl > $(ECO_TOP)/eco.log 2>&1 || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
 	@grep -h "^eco:" $(ECO_TOP)/eco.log | cut -c1-160
@@ -69,6 +70,14 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.hash
 		-rd top=greywacke -rd lefs="$(KIT_LEFS) $(greywacke_LAYOUT_LEFS)" -rd cells="$(KIT_GDS)" \
 		-rd blocks="$(greywacke_GDS_BLOCKS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		> $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+
+# HAND-OFF OF THE ECO
+# The ECO's top gets the same views as the released top, each read back, in build/eco/handoff
+# beside its own copy of the partition's views.
+.PHONY: eco-handoff
+eco-handoff: eco-gds deposit-abstract-routed
+	$(MAKE) --no-print-directory $(ECO)/handoff/logs/greywacke_checks.txt HANDOFF=$(ECO)/handoff FINAL_DIR_greywacke=$(ECO_TOP)
+	@sed "s/^/eco /" $(ECO)/handoff/logs/greywacke_checks.txt | grep "PASS\|FAIL"
 
 # SIGN-OFF OF THE ECO
 # The ECO's configuration judges the patched RTL and bench and the edited top. Its levels
@@ -86,7 +95,8 @@ eco-fourstate: eco-sources
 		FOURSTATE_RTL="$(addprefix $(ECO_SRC)/,$(filter-out %_model.sv,$(sort $(wildcard rtl/common/*.sv rtl/deposit/*.sv rtl/top/*.sv))))"
 
 eco-own-checks: eco-fourstate eco-layout
-	$(MAKE) greywacke-scan SCAN_DIR=$(ECO_CHECKS)/scan SCAN_NETLIST_greywacke=$(ECO_TOP)/eco_place.v
+	$(MAKE) greywacke-scan SCAN_DIR=$(ECO_CHECKS)/scan SCAN_NETLIST_greywacke=$(ECO_TOP)/eco_place.v \
+		SCAN_LOG_greywacke=$(ECO_TOP)/eco_scan.log
 	$(MAKE) flat-timing FLAT_DIR=$(ECO_CHECKS)/flat FLAT_TOP=$(ECO_TOP)
 	python3 scripts/clock_layers.py $(ECO_TOP)/final.def --layers $(call clock_layers_of,greywacke)
 	python3 scripts/layout_figures.py $(ECO_TOP)/final.def --lef $(BUILD)/deposit/deposit.lef

@@ -111,7 +111,7 @@ add_cell u_eco1_read_next AO22x1_ASAP7_75t_L [list \
 # flop's leaf is among the tree's latest. A hold cell in front of D covers that and the
 # flow's hold margin.
 add_cell u_eco1_read_delay HB4xp67_ASAP7_75t_L [list A +eco1_read_next_early Y +eco1_read_next]
-set flop [add_cell "u_register_block.read_unlisted\$_DFFE_PP_" DFFHQNx1_ASAP7_75t_L [list \
+set flop [add_cell "u_register_block.read_unlisted\$_DFFE_PP_" SDFHx1_ASAP7_75t_L [list \
     D +eco1_read_next QN +eco1_read_unlisted_n]]
 add_cell u_eco1_read_response INVx2_ASAP7_75t_L [list A +eco1_read_unlisted_n Y +eco1_read_response]
 
@@ -160,6 +160,67 @@ if {$leaf eq ""} { error "eco: no axi_clk leaf with room for a sink" }
 dict set touched [$leaf getName] $leaf
 puts "eco: read_unlisted on [$leaf getName], [format %.1f [expr {$best / double($dbu)}]] um from rvalid"
 
+# SCAN
+# The flop goes into the axi_clk chain ahead of the chain's flop on the same leaf that is
+# nearest the read channel, so both of its scan hops run between flops of one leaf. It takes
+# that flop's scan enable net.
+set scan_next ""
+set best 1e12
+foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$distance < $best} {
+        set best $distance
+        set scan_next $inst
+    }
+}
+if {$scan_next eq ""} { error "eco: no scan flop on [$leaf getName]" }
+set scan_in_pin [$scan_next findITerm SI]
+set scan_from [$scan_in_pin getNet]
+set scan_enable_net [[$scan_next findITerm SE] getNet]
+if {[llength [$scan_enable_net getITerms]] > $max_fanout} { error "eco: [$scan_enable_net getName] has no room for a sink" }
+set held [$scan_next isDoNotTouch]
+$scan_next setDoNotTouch 0
+$scan_in_pin disconnect
+[$flop findITerm SI] connect $scan_from
+$scan_in_pin connect [$block findNet eco1_read_unlisted_n]
+$scan_next setDoNotTouch $held
+[$flop findITerm SE] connect $scan_enable_net
+dict set touched [$scan_from getName] $scan_from
+dict set touched [$scan_enable_net getName] $scan_enable_net
+
+# The chain's scan-out port, found by following the chain from the flop, names the chain whose
+# length grows by one in the scan lines that the scan shift check reads.
+set chain ""
+set front [list [$block findNet eco1_read_unlisted_n]]
+set seen {}
+while {[llength $front] && $chain eq ""} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] { regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain }
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$name eq "SI" && [string match SDFH* $master]} { set front [linsert $front 0 [[[$iterm getInst] findITerm QN] getNet]] }
+        if {$name eq "A" && [regexp {^(BUF|INV|HB)} $master]} { lappend front [[[$iterm getInst] findITerm Y] getNet] }
+    }
+}
+if {$chain eq ""} { error "eco: no scan-out port follows the flop" }
+set log_in [open $::env(SCAN_LOG)]
+set log_out [open $results/eco_scan.log w]
+foreach line [split [read $log_in] "\n"] {
+    if {![regexp {^scan: chain (\d+) on (\S+), (\d+) flops} $line -> number clock count]} continue
+    if {$number == $chain} { incr count }
+    puts $log_out "scan: chain $number on $clock, $count flops"
+}
+close $log_in
+close $log_out
+puts "eco: read_unlisted in chain $chain ahead of [$scan_next getName]"
+
 global_connect
 save_stage eco_1_insert
 
@@ -192,7 +253,7 @@ proc pin_centre {inst} {
     }
     return [list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]]
 }
-$flop setLocation [expr {($leaf_x + $anchor_x) / 2}] [expr {($leaf_y + $anchor_y) / 2}]
+$flop setLocation {*}[$scan_next getLocation]
 $flop setPlacementStatus PLACED
 # A weak output drives its long wire through a stronger cell that starts next to it: placed
 # between their loads, the read response inverter took 99 ps at its input and the write
