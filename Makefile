@@ -624,6 +624,9 @@ layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
 # 18.1 GB, so the two fit in 48 GB), and the project's own checks on both tops.
 # The IR split reads the sign-off reports.
 SIGNOFF_DIR := $(BUILD)/signoff
+# ECO_RECORD=--record renews the ECO's figures in runs/signoff.csv, which its record check
+# compares with; a release run leaves it empty.
+ECO_RECORD :=
 
 .PHONY: signoff own-checks
 signoff: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds
@@ -631,7 +634,7 @@ signoff: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth
 	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke > $(SIGNOFF_DIR)/greywacke.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
 	wait $$top || status=1; cat $(SIGNOFF_DIR)/greywacke.log; \
 	wait $$eco || status=1; cat $(SIGNOFF_DIR)/greywacke-eco1.log; \
 	$(MAKE) -k own-checks eco-own-checks || status=1; \
