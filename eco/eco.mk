@@ -71,6 +71,25 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.hash
 		-rd blocks="$(greywacke_GDS_BLOCKS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		> $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
 
+# TIMING OF THE AXI4-LITE SIDE
+# Release 1.1's top and the ECO's, each flat with the partitions' netlists and parasitics, in
+# func at SS and FF: the response ports and the register block's paths, before and after.
+.PHONY: eco-axi-timing
+eco-axi-timing: eco-layout $(BUILD)/greywacke/final.odb $(BUILD)/deposit/final.odb
+	@mkdir -p $(ECO_CHECKS)/axi
+	@for top in release:$(BUILD)/greywacke eco:$(ECO_TOP); do \
+		for corner in SS FF; do \
+			label=$${top%%:*}; dir=$${top#*:}; \
+			LABEL=$$label MODE=func CORNER=$$corner THREADS=$(SESSION_THREADS) \
+			REPORT=$(ECO_CHECKS)/axi/$${label}_$$corner.txt SDC=constraints/greywacke_func.sdc \
+			TOP_NETLIST=$$dir/final.v TOP_SPEF=$$dir/final.spef \
+			BLOCK_NETLIST=$(BUILD)/deposit/final.v BLOCK_SPEF=$(BUILD)/deposit/final.spef \
+			$(PNR_RUN) flow/axi_timing.tcl > $(ECO_CHECKS)/axi/$${label}_$$corner.log 2>&1 \
+				|| { tail -20 $(ECO_CHECKS)/axi/$${label}_$$corner.log; echo "AXI TIMING FAIL: $$label $$corner did not run"; exit 1; }; \
+			cat $(ECO_CHECKS)/axi/$${label}_$$corner.txt; \
+		done; \
+	done
+
 # HAND-OFF OF THE ECO
 # The ECO's top gets the same views as the released top, each read back, in build/eco/handoff
 # beside its own copy of the partition's views.
