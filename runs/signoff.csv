@@ -34,3 +34,22 @@ greywacke,synth_cells,30208
 greywacke,throughput_ratio,0.9965
 greywacke,timed_endpoints,43969
 greywacke,wire_length_um,1.08996e+06
+greywacke-eco1,bench_cycles,46697
+greywacke-eco1,bench_particles_per_cycle,0.9965
+greywacke-eco1,bench_rated_particles_per_cycle,1
+greywacke-eco1,bench_sparse_particles_per_cycle,0.962
+greywacke-eco1,cell_area_um2,9475.61
+greywacke-eco1,core_area_um2,91550.4
+greywacke-eco1,die_area_um2,92889.5
+greywacke-eco1,die_aspect,1.49892
+greywacke-eco1,excepted_endpoints,3903
+greywacke-eco1,exceptions,7
+greywacke-eco1,hold_slack_ns,0.005819
+greywacke-eco1,max_delays_ns,36.166
+greywacke-eco1,period_ns,0.952
+greywacke-eco1,power_mw,155.511
+greywacke-eco1,setup_slack_ns,0.009302
+greywacke-eco1,synth_cells,30036
+greywacke-eco1,throughput_ratio,0.9965
+greywacke-eco1,timed_endpoints,43977
+greywacke-eco1,wire_length_um,1.09022e+06
