@@ -1137,3 +1137,23 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - 
      - 
      - `Sign-off from a clean clone, the window relation and the end-of-life gap <16-clean-signoff-and-window-relation.rst>`_
+   * - 110
+     - both
+     - release 1.1's run: ``make signoff`` from a fresh clone of f4b831b with an empty build, 125 minutes, then ``make handoff`` (VIEWS PASS and GDS PASS at both levels, 31 s); both layouts byte for byte as runs 97 and 107; own checks pass
+     - +15.1 (deposit), +10.0 (greywacke)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +5.3 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 30 checks
+     - 8,456 (deposit), 60,203 (greywacke)
+     - this table; the README's release 1.1
+   * - 111
+     - all three
+     - ``make signoff ECO_RECORD=--record`` from a fresh clone of 241f62e with an empty build, 142 minutes, then ``make handoff`` (93 s, the ECO's top's views included); release 1.1's layouts byte for byte; ECO 1 adds 11 cells, moves none, reroutes 214 nets; own checks pass on both tops; lock N/A (no lock beside the clone)
+     - +15.1 (deposit), +10.0 (greywacke), +9.3 (greywacke-eco1)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +5.3 (FF); +25.7 (SS), +5.8 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 28, 29 and 29 checks
+     - 8,456 (deposit), 60,203 (greywacke), 60,204 (greywacke-eco1)
+     - `ECO 1 signed off, and release 1.2 <17-eco1-and-release-1-2.rst>`_
