@@ -591,7 +591,7 @@ define clock_report
 		$(PNR_RUN) flow/level_timing.tcl > $(CLOCK_DIR)/$1_$$corner.log 2>&1 \
 			|| { tail -20 $(CLOCK_DIR)/$1_$$corner.log; echo "CLOCK LAYERS FAIL: $1 $$corner did not run"; exit 1; }; \
 	done
-	@def=$(BUILD)/$1/final.def; \
+	@def=$(call final_dir,$1)/final.def; \
 	if [ -n "$(CLOCK_EDIT)" ]; then \
 		sed -f $(CLOCK_EDIT) $$def > $(CLOCK_DIR)/$1.def; \
 		cmp -s $$def $(CLOCK_DIR)/$1.def && echo "clock-report: $(CLOCK_EDIT) changes nothing in $1" \

@@ -98,6 +98,16 @@ eco-handoff: eco-gds deposit-abstract-routed
 	$(MAKE) --no-print-directory $(ECO)/handoff/logs/greywacke_checks.txt HANDOFF=$(ECO)/handoff FINAL_DIR_greywacke=$(ECO_TOP)
 	@sed "s/^/eco /" $(ECO)/handoff/logs/greywacke_checks.txt | grep "PASS\|FAIL"
 
+# End-of-life timing and the clock report on release 1.2's views: the ECO's top with the
+# partition's views, each as make eol-timing and make clock-report time release 1.1's.
+.PHONY: eco-eol-timing eco-clock-report
+eco-eol-timing: eco-handoff
+	$(MAKE) --no-print-directory eol-timing HANDOFF=$(ECO)/handoff FINAL_DIR_greywacke=$(ECO_TOP) EOL_DIR=$(ECO)/eol
+
+eco-clock-report: eco-handoff
+	$(MAKE) --no-print-directory clock-report HANDOFF=$(ECO)/handoff FINAL_DIR_greywacke=$(ECO_TOP) \
+		CLOCK_DIR=$(ECO_CHECKS)/clock
+
 # SIGN-OFF OF THE ECO
 # The ECO's configuration judges the patched RTL and bench and the edited top. Its levels
 # check reads the partition's run in build/signoff/deposit.
