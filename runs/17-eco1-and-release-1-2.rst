@@ -181,6 +181,40 @@ The AXI4-Lite side before and after
 
 ``s_axi_bresp[1]`` is now the worst ``s_axi`` output at both corners, with 610.3 ps of setup slack at SS against the output budget of half the ``axi_clk`` period. ``s_axi_rvalid`` loses 17.8 ps of setup at SS; the ECO's read-hold gate hangs on the QN of the ``rvalid`` flop (*ECO 1: SLVERR for unlisted register addresses*, Cells and placement), the likely cause, but the path itself was not read. The register block's paths within ``axi_clk`` and across to ``clk`` move by 1 ps or less.
 
+End-of-life timing and the clock report on release 1.2's views
+--------------------------------------------------------------
+
+``make eco-eol-timing`` and ``make eco-clock-report`` (commit 8dae1ff) run ``make eol-timing`` and ``make clock-report`` on the ECO's hand-off views, the partition's views with them. On run 111's build (its Makefile replaced by 8dae1ff's) they took 47 s and 21 s; ``make eol-timing`` ran there on release 1.1's views too, for the comparison. The layout tool's timer, slack in ps:
+
+.. list-table:: Run 111, end-of-life timing, release 1.1's views and release 1.2's
+   :header-rows: 1
+
+   * - session
+     - release 1.1
+     - release 1.2
+   * - ``greywacke`` alone, func, SS, setup / hold
+     - -2.6 / +25.5
+     - -2.6 / +25.5
+   * - flat, func, SS, setup / hold
+     - +1.1 / +22.6
+     - +0.7 / +24.6
+   * - ``greywacke`` alone, func, FF, hold
+     - +6.9
+     - +6.9
+   * - flat, func, FF, hold
+     - +7.0
+     - +5.8
+   * - ``greywacke`` alone and flat, shift, SS, setup
+     - +1,765.6
+     - +1,763.1
+   * - ``deposit`` alone, every session
+     - as release 1.2
+     - +8.4 setup, +24.6 hold at SS; +8.3 hold at FF; +1,627.6 setup in shift
+
+The top alone misses at ``scan_out[7]`` by 2.6 ps in both, the gap between the two timers that *Sign-off from a clean clone, the window relation and the end-of-life gap* explains. Flat hold at FF falls from +7.0 to +5.8 ps, and the worst path moves to the output port ``out_data[36]`` (+20.5 ps in release 1.1). Two scratch sessions on the flat tops (not committed) show why: the launch is the same, but the SDC's output budget now counts from another reference register, a flop in ``u_deposit0`` where release 1.1's was one in the ghost formatter. The SDC picks the register whose clock arrival is nearest the mean, and the ECO's new flop moves the mean. The new reference shares less of the clock tree with the launching flop, so the timer removes 10.5 ps of reconvergence pessimism in place of 24.9 ps, and the required time rises by 14.7 ps. Sign-off's figure for that output, +39.8 ps at FF against +40.3 ps, hardly moves.
+
+The clock report gives release 1.1's figures on the ECO's top: every trunk on M6 and M7 (219 nets); the largest clock transition at SS 57.9 ps on the hand-off views (62 pins over 50 ps), 50.7 ps at TT (one pin) and 49.0 ps at FF, and data 89.8 ps at SS, as *Integration of greywacke-cae* gives them for release 1.1. With ``CLOCK_EDIT=tests/cases/clock_trunk_low.sed`` ``make eco-clock-report`` fails (exit 2, ``CLOCK LAYERS FAIL: 1 trunk nets with more than 1.0 um a pin below M5``) on the partition's edited DEF; the script matches no net of the top, of either release.
+
 Memory of the two top sign-offs side by side
 --------------------------------------------
 
