@@ -211,7 +211,7 @@ End-of-life timing and the clock report on release 1.2's views
      - as release 1.2
      - +8.4 setup, +24.6 hold at SS; +8.3 hold at FF; +1,627.6 setup in shift
 
-The top alone misses at ``scan_out[7]`` by 2.6 ps in both, the gap between the two timers that *Sign-off from a clean clone, the window relation and the end-of-life gap* explains. Flat hold at FF falls from +7.0 to +5.8 ps, and the worst path moves to the output port ``out_data[36]`` (+20.5 ps in release 1.1). Two scratch sessions on the flat tops (not committed) show why: the launch is the same, but the SDC's output budget now counts from another reference register, a flop in ``u_deposit0`` where release 1.1's was one in the ghost formatter. The SDC picks the register whose clock arrival is nearest the mean, and the ECO's new flop moves the mean. The new reference shares less of the clock tree with the launching flop, so the timer removes 10.5 ps of reconvergence pessimism in place of 24.9 ps, and the required time rises by 14.7 ps. Sign-off's figure for that output, +39.8 ps at FF against +40.3 ps, hardly moves.
+The top alone misses at ``scan_out[7]`` by 2.6 ps in both, the gap between the two timers that *Sign-off from a clean clone, the window relation and the end-of-life gap* explains. Flat hold at FF falls from +7.0 to +5.8 ps, and the worst path moves to the output port ``out_data[36]`` (+20.5 ps in release 1.1). Two scratch sessions on the flat tops (not committed) show why: the launch is the same, but the SDC's output budget now counts from another reference register, a flop in ``u_deposit0`` where release 1.1's was one in the ghost formatter. The SDC's helper (``at_mean_arrival``) picks the ``clk`` register whose arrival is nearest the mean at every corner, and the choice moved between the two tops. The new flop is on ``axi_clk`` and is no sink of ``clk``, so the arrivals moved with the nets that the ECO routed again; which of them tipped the choice was not traced. The new reference shares less of the clock tree with the launching flop, so the timer removes 10.5 ps of reconvergence pessimism in place of 24.9 ps, and the required time rises by 14.7 ps. Sign-off's figure for that output, +39.8 ps at FF against +40.3 ps, hardly moves.
 
 The clock report gives release 1.1's figures on the ECO's top: every trunk on M6 and M7 (219 nets); the largest clock transition at SS 57.9 ps on the hand-off views (62 pins over 50 ps), 50.7 ps at TT (one pin) and 49.0 ps at FF, and data 89.8 ps at SS, as *Integration of greywacke-cae* gives them for release 1.1. With ``CLOCK_EDIT=tests/cases/clock_trunk_low.sed`` ``make eco-clock-report`` fails (exit 2, ``CLOCK LAYERS FAIL: 1 trunk nets with more than 1.0 um a pin below M5``) on the partition's edited DEF; the script matches no net of the top, of either release.
 
