@@ -5,7 +5,7 @@ greywacke-cae is placed on the chip as a hard block, eight times. Each copy is t
 
 Release 1.1 (commit f4b831b) is the signed-off engine. Its release run (run 110) rebuilt the partition to run 97's layout and the top to run 107's, byte for byte, and gave SIGNOFF PASS at both levels with every own check passing, so the figures below, which name runs 97 and 107, are release 1.1's. ``make handoff`` prints the outline of each level and its pins on each edge, and writes a pin list with the edge, layer and centre of every pin.
 
-Release 1.2 adds ECO 1, which answers SLVERR for unlisted register addresses (*ECO 1: SLVERR for unlisted register addresses*). Its outline, pins, partitions and every start cell are those of release 1.1, and only ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` change at the ports. Release 1.2 (commit 88fb24e) is signed off: run 111 rebuilt release 1.1's layouts byte for byte from a clean clone, applied the ECO, and gave SIGNOFF PASS at both levels and for the ECO's top (``greywacke-eco1``), with every own check passing on both tops. A chip that takes the new response codes integrates release 1.2: its top's views are in ``build/eco/handoff/`` after ``make handoff``, and the partition's views are release 1.1's. The ECO's top keeps release 1.1's figures below except where *ECO 1 signed off, and release 1.2* gives its own: setup +9.3 ps at SS and hold +5.8 ps at FF at sign-off, and the response ports' slack.
+Release 1.2 adds ECO 1, which answers SLVERR for unlisted register addresses (*ECO 1: SLVERR for unlisted register addresses*). Its outline, pins, partitions and every start cell are those of release 1.1, and only ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` change at the ports. Release 1.2 (commit 88fb24e) is signed off: its release run (run 112) rebuilt release 1.1's layouts byte for byte from a clean clone, applied the ECO, and gave SIGNOFF PASS at both levels and for the ECO's top (``greywacke-eco1``), with every own check passing on both tops. A chip that takes the new response codes integrates release 1.2: its top's views are in ``build/eco/handoff/`` after ``make handoff``, and the partition's views are release 1.1's. The ECO's top keeps release 1.1's figures below except where *ECO 1 signed off, and release 1.2* gives its own: setup +9.3 ps at SS and hold +5.8 ps at FF at sign-off, and the response ports' slack.
 
 Outline and pins
 ----------------

@@ -223,11 +223,21 @@ A sampler read the machine's used memory (``free -m``) every 20 s through run 11
 Run 112: release 1.2
 --------------------
 
-Run 112, ``make signoff`` and then ``make handoff`` on a fresh clone of 88fb24e beside the lock, with an empty build folder, started at 02:26 and is under way.
+Run 112 is release 1.2's run: ``make signoff`` as one command on a fresh clone of 88fb24e beside the lock, with an empty build folder linked under ``/var/cache``, then ``make handoff``. ``make signoff`` exited 0 after 8,063 s (134 minutes), with CI's run beside it for its first 21 minutes; ``make handoff`` took 96 s. Lines from its log::
+
+    SIGNOFF PASS deposit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS greywacke: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS greywacke-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 334 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+
+The last four are the ECO's. Every own check passed on both tops with run 111's figures (release 1.1's flat timing +1.1 ps setup at SS and +7.0 ps hold at FF, the ECO's +0.7 and +5.8 ps; IR split 1.839% and 1.946% for both), and the hand-off read back VIEWS PASS and GDS PASS for both levels and the ECO's top. All five layouts came out byte for byte as in run 111 (247f6de5, 454685ca, d0141761, 47f3a04c, 450ee29b), so the sign-off figures of run 111 above are release 1.2's. The used-memory sampler peaked at 38.8 GB in this run.
 
 Not checked
 -----------
 
-- ``lock`` did not run in run 111, whose clone had no lock beside it; run 112's did.
+- ``lock`` did not run in run 111, whose clone had no lock beside it; it passed in run 112 at all three configurations.
 - The AXI table is the layout tool's timer on the flat top, not the sign-off command's. The sign-off command timed both tops with the partitions' views, and the response ports are among its output paths, which pass.
 - The sampler's figure is the whole machine's used memory, read every 20 s, so a shorter peak can be missed.

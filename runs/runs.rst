@@ -1157,3 +1157,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes; SIGNOFF PASS, 28, 29 and 29 checks
      - 8,456 (deposit), 60,203 (greywacke), 60,204 (greywacke-eco1)
      - `ECO 1 signed off, and release 1.2 <17-eco1-and-release-1-2.rst>`_
+   * - 112
+     - all three
+     - release 1.2's run: ``make signoff`` from a fresh clone of 88fb24e beside the lock with an empty build, 134 minutes, then ``make handoff`` (96 s); all five layouts byte for byte as run 111; own checks pass on both tops
+     - +15.1 (deposit), +10.0 (greywacke), +9.3 (greywacke-eco1)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +5.3 (FF); +25.7 (SS), +5.8 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29, 30 and 31 checks
+     - 8,456 (deposit), 60,203 (greywacke), 60,204 (greywacke-eco1)
+     - `ECO 1 signed off, and release 1.2 <17-eco1-and-release-1-2.rst>`_; the README's release 1.2
