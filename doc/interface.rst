@@ -101,7 +101,7 @@ A particle whose tag has bit 7 set is a frame-end marker. It deposits nothing, a
 Output records
 ~~~~~~~~~~~~~~
 
-Every record starts with a header beat (``out_first`` high) and ends with a beat that has ``out_last`` high. Lane 0 of the header gives the record type in bits 31:30, the level in bit 29 (0 coarse, 1 fine) and the patch in bits 28:26. Other bits of lane 0 are zero.
+Every record starts with a header beat (``out_first`` high) and ends with a beat that has ``out_last`` high. Lane 0 of the header gives the record type in bits 31:30, the level in bit 29 (0 coarse, 1 fine) and the patch in bits 28:26. Other bits of lane 0 are zero. Header lanes and bits that the table does not name are zero.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ Every record starts with a header beat (``out_first`` high) and ends with a beat
      - content
    * - 0
      - tile
-     - header lanes 1, 2 and 3: the signed level-local cell address (x, y, z) of the tile's first interior cell; lane 4: the index f of the record's first data beat (0 to 287). Then data beats f, f + 1 and so on of the tile's 12 x 12 x 16 cells in drain order (below). ``out_last`` is on beat 287, or on an earlier beat where the record is cut short.
+     - header lanes 1, 2 and 3: the signed level-local cell address (x, y, z) of the tile's first interior cell; lane 4: the index f of the record's first data beat (0 to 287). Then data beats f, f + 1 and so on of the tile's 12 x 12 x 16 cells in drain order (below). ``out_last`` is on beat 287, or on the zero beat where the record is cut short, which can be beat 287.
    * - 1
      - scatter
      - header lanes 1 to 7: a cell address each, with bit 31 set when the lane is used, x in bits 29:20, y in 19:10 and z in 9:0, each signed 10-bit. One data beat follows (``out_last``), whose lane *i* holds the value for header lane *i*. Unused lanes and lane 0 are zero.
@@ -134,7 +134,7 @@ Every record of a frame precedes that frame's end record, and no record of the n
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. The table lists words 0 to 23 (0x000 to 0x05C), and every address from 0x060 to 0xFFC is unlisted. Reads of unlisted addresses return zero and writes to them are ignored. Fields that the table does not list read as zero.
+All registers are 32 bits wide at word addresses. The table lists words 0 to 23 (0x000 to 0x05C), and every address from 0x060 to 0xFFC is unlisted. Reads of unlisted addresses return zero and writes to them are ignored. Fields that the table does not list read as zero. Address bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -151,11 +151,11 @@ All registers are 32 bits wide at word addresses. The table lists words 0 to 23 
    * - 0x004
      - ``STATUS``
      - R, W1C
-     - bit 0 ``COMMIT_PENDING``: a commit has not yet been loaded by the core. Bit 1 ``READY``: the core is out of reset and its banks are clear. Bit 2 ``FRAME_DONE``: set when a frame-end record has been sent, at most 8 ``clk`` cycles after its transfer, and cleared by writing 1.
+     - bit 0 ``COMMIT_PENDING``: a commit has not yet been loaded by the core. Bit 1 ``READY``: the core is out of reset and its banks are clear. Bit 2 ``FRAME_DONE``: set when a frame-end record has been sent, at most 8 ``clk`` cycles after its transfer, and cleared by writing 1. A frame end and a clear in the same ``axi_clk`` cycle leave ``FRAME_DONE`` set.
    * - 0x008
      - ``FRAME_COUNT``
      - R
-     - frames completed since the core reset
+     - frames whose frame-end record has been transferred since the core reset
    * - 0x00C
      - ``DROP_COUNT``
      - R
@@ -177,7 +177,7 @@ All registers are 32 bits wide at word addresses. The table lists words 0 to 23 
      - RW
      - x in bits 8:0, y in 17:9, z in 26:18 (exclusive)
 
-``ORIGIN``, ``FINE_OFFSET`` and the boxes are shadow registers. Reading them returns the shadow. The core works from a copy of the committed configuration, which it loads when the core reset ends and at the first frame boundary after a commit. All shadow and committed fields reset to zero, so after both resets no patch is enabled.
+``ORIGIN``, ``FINE_OFFSET`` and the boxes are shadow registers. Reading them returns the shadow. The core works from a copy of the committed configuration, which it loads when the core reset ends and at the first frame boundary after a commit. A commit is made at the ``axi_clk`` edge that raises its write response. It is in force for a frame when it is made at or before the edge that transfers the previous frame's end record, or before the edge that transfers the frame's own first particle, dropped or not. Otherwise it is loaded when that frame's end record has been sent. All shadow and committed fields reset to zero, so after both resets no patch is enabled.
 
 The response code depends on the release.
 

@@ -25,7 +25,7 @@ Positions are unsigned Q20.12 in coarse-cell units. For each axis a,
 - the coarse cell is i_a = floor(p_a) - ``ORIGIN_a`` and the coarse fraction is bits 11:2 of p_a,
 - the particle lies on the mesh when 0 <= i_a <= 510 on every axis, and is dropped otherwise.
 
-Patch *p* contains the particle when ``BOX_LO(p)_a`` <= i_a < ``BOX_HI(p)_a`` on every axis and its ``ENABLE`` bit is set. The lowest such *p* wins. Software must not let boxes overlap.
+Patch *p* contains the particle when ``BOX_LO(p)_a`` <= i_a < ``BOX_HI(p)_a`` on every axis and its ``ENABLE`` bit is set. The lowest such *p* wins. Software must not let enabled boxes overlap. A disabled box contains no particle and takes no part, whatever bounds it holds.
 
 - A particle in no patch is on level 0 (coarse), patch 0, at cell c = i, with fraction F = bits 11:2 of p.
 - A particle in patch *p* is on level 1 (fine), patch *p*, at cell c_a = 2 (i_a - ``FINE_OFFSET_a``) + bit 11 of p_a, with fraction F = bits 10:1 of p_a. It is dropped unless 0 <= c_a <= 510 on every axis.
@@ -72,7 +72,7 @@ Mirror
 
 So the coarse level holds the whole frame's charge: its sum over all cells equals the sum of all particle charges. The fine level of patch *p* holds the charge of its own particles, and its shell also holds a copy of the coarse charge around the patch as the solver's boundary values. The copy is a mirror, not a share, because no integer share of a coarse cell among its children is both exact and linear. Mirrors are made only from coarse particles' deposits, never from restricted charge, so nothing is counted twice.
 
-The boxes, origins and offsets that decide a frame's levels, restriction and mirrors are those in force when the frame's first particle is accepted. They stay in force until the frame's end record has been sent.
+The boxes, origins and offsets that decide a frame's levels, restriction and mirrors are those of the commit in force for the frame, as *Interface of greywacke-cae* (Registers) defines it. They stay in force until the frame's end record has been sent.
 
 Tiles
 -----
