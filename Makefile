@@ -237,12 +237,14 @@ HANDOFF_BLOCK_LIBS := $(HANDOFF)/deposit/deposit_ss.lib
 HANDOFF_SCRIPTS := flow/handoff.tcl scripts/check_views.tcl scripts/check_gds.py
 
 .PHONY: handoff
-handoff: $(HANDOFF_LOGS)/deposit_checks.txt $(HANDOFF_LOGS)/greywacke_checks.txt eco-handoff
+handoff: $(HANDOFF_LOGS)/deposit_checks.txt $(HANDOFF_LOGS)/greywacke_checks.txt eco-handoff eco2-handoff
 	@grep -h "PASS\|FAIL" $(filter %.txt,$^)
 
 # A level's routed results come from build/LEVEL unless FINAL_DIR_LEVEL names another folder,
-# as the ECO's hand-off does for the top.
+# as the ECO's hand-off does for the top. Its modes' SDCs come from constraints/ unless
+# SDC_DIR_LEVEL names another folder, as ECO 2's do.
 final_dir = $(or $(FINAL_DIR_$1),$(BUILD)/$1)
+sdc_dir = $(or $(SDC_DIR_$1),constraints)
 
 # Arguments: the level, the LEFs and slow-corner views of its blocks. The GDS, the netlist and
 # the SPEF are the routed level's, and each mode's SDC is written from the routed database.
@@ -255,7 +257,7 @@ define handoff_views
 	ln -f $(HANDOFF)/$1/$1_ss.spef $(HANDOFF)/$1/$1_ff.spef
 	@for mode in $(MODES); do \
 		LEVEL=$1 RESULTS=$(HANDOFF)/$1 THREADS=$(SESSION_THREADS) DATABASE=$(call final_dir,$1)/final.odb \
-		SPEF=$(HANDOFF)/$1/$1_ss.spef SDC=constraints/$1_$$mode.sdc OUT_SDC=$(HANDOFF)/$1/$1_$$mode.sdc \
+		SPEF=$(HANDOFF)/$1/$1_ss.spef SDC=$(call sdc_dir,$1)/$1_$$mode.sdc OUT_SDC=$(HANDOFF)/$1/$1_$$mode.sdc \
 		PINS=$(HANDOFF)/$1/$1_pins.txt BLOCK_LEFS="$2" BLOCK_LIBS="$3" \
 		$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$1_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_LOGS)/$1_$$mode.log; echo "HANDOFF FAIL: $1 $$mode did not run"; exit 1; }; \
@@ -298,7 +300,8 @@ $(HANDOFF_LOGS)/deposit_checks.txt: $(BUILD)/deposit/final.odb $(BUILD)/deposit/
 # The top's views are checked once with the partition's hand-off views in its place, and once
 # as a hierarchy with the partition's netlist and SPEF in each instance.
 $(HANDOFF_LOGS)/greywacke_checks.txt: $(call final_dir,greywacke)/final.odb $(call final_dir,greywacke)/final.gds \
-		$(HANDOFF_LOGS)/deposit_checks.txt $(CONSTRAINTS) $(FLOW_COMMON) $(HANDOFF_SCRIPTS)
+		$(HANDOFF_LOGS)/deposit_checks.txt $(CONSTRAINTS) $(wildcard $(call sdc_dir,greywacke)/*.sdc) $(FLOW_COMMON) \
+		$(HANDOFF_SCRIPTS)
 	$(call handoff_views,greywacke,$(HANDOFF_BLOCK_LEFS),$(HANDOFF_BLOCK_LIBS))
 	cat $(HANDOFF)/deposit/deposit.v $(HANDOFF)/greywacke/greywacke.v > $(HANDOFF)/greywacke/greywacke_hier.v
 	$(call check_views,greywacke,$(HANDOFF)/greywacke/greywacke.v,$(HANDOFF_BLOCK_LEFS),$(HANDOFF_BLOCK_LIBS),,$(HANDOFF_LOGS)/greywacke_views.log)
@@ -326,6 +329,7 @@ greywacke-sources-check: $(BUILD)/greywacke/final.odb
 
 include tools/equivalence/equivalence.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 FORCE:
 
@@ -342,9 +346,9 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png $(BUIL
 # The README's test command: the bench with its coverage and mutants at both levels, the
 # partition through placement with the flow's own checks, equivalence of its netlist, the
 # constraints at every level before routing, the floorplan check and the project's own short
-# checks, with the function checks and the four-state start of ECO 1's patched copy. Each
-# sign-off run gets a folder of its own, because a run empties its folder. The function
-# checks of the two levels and of the ECO run side by side, four jobs each.
+# checks, with the function checks and the four-state start of ECO 1's and ECO 2's patched
+# copies. Each sign-off run gets a folder of its own, because a run empties its folder. The
+# function checks of the two levels and of the ECOs run side by side, four jobs each.
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -352,17 +356,21 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci: tools-check ci-function ci-flow ci-early ci-own
 
-ci-function: eco-sources
+ci-function: eco-sources eco2-sources
 	@mkdir -p $(CI); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml --only $(CI_FUNCTION) -j 4 --out $(CI)/deposit-function \
 		> $(CI)/deposit-function.log 2>&1 & deposit=$$!; \
 	$(SIGNOFF) run signoff/greywacke-eco1.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
 		--out $(CI)/greywacke-eco1-function > $(CI)/greywacke-eco1-function.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/greywacke-eco2.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
+		--out $(CI)/greywacke-eco2-function > $(CI)/greywacke-eco2-function.log 2>&1 & eco2=$$!; \
 	$(SIGNOFF) run signoff/greywacke.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
 		--out $(CI)/greywacke-function > $(CI)/greywacke-function.log 2>&1 || status=1; \
 	wait $$deposit || status=1; \
 	wait $$eco || status=1; \
-	cat $(CI)/deposit-function.log $(CI)/greywacke-function.log $(CI)/greywacke-eco1-function.log; \
+	wait $$eco2 || status=1; \
+	cat $(CI)/deposit-function.log $(CI)/greywacke-function.log $(CI)/greywacke-eco1-function.log \
+		$(CI)/greywacke-eco2-function.log; \
 	exit $$status
 
 ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywacke-synth
@@ -374,7 +382,7 @@ ci-early: ci-flow
 # The project's own short checks: four-state start, latency, scan shift on the placed partition
 # and the ghost unit's window relation.
 ci-own: ci-flow
-	$(MAKE) fourstate eco-fourstate latency deposit-scan ghost-relation
+	$(MAKE) fourstate eco-fourstate eco2-fourstate latency deposit-scan ghost-relation
 	python3 scripts/layout_figures.py $(BUILD)/deposit/place.def
 
 # OWN CHECKS
@@ -510,7 +518,7 @@ flat-timing: $(BUILD)/greywacke/final.odb $(BUILD)/deposit/final.odb
 	@for mode in $(MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			MODE=$$mode CORNER=$$corner CHECKS="setup hold" THREADS=$(SESSION_THREADS) \
-			REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.txt SDC=constraints/greywacke_$$mode.sdc \
+			REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.txt SDC=$(call sdc_dir,greywacke)/greywacke_$$mode.sdc \
 			TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
 			BLOCK_NETLIST=$(BUILD)/deposit/final.v BLOCK_SPEF=$(BUILD)/deposit/final.spef \
 			$(PNR_RUN) flow/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 \
@@ -543,7 +551,7 @@ define eol_flat
 	@MODE=$1 CORNER=$2 CHECKS="$(EOL_CHECKS_$2)" THREADS=$(SESSION_THREADS) \
 	TOP_NETLIST=$(HANDOFF)/greywacke/greywacke.v TOP_SPEF=$(HANDOFF)/greywacke/greywacke_$(call lower,$2).spef \
 	BLOCK_NETLIST=$(HANDOFF)/deposit/deposit.v BLOCK_SPEF=$(HANDOFF)/deposit/deposit_$(call lower,$2).spef \
-	SDC=constraints/greywacke_$1.sdc REPORT=$(EOL_DIR)/flat_$1_$2.txt \
+	SDC=$(call sdc_dir,greywacke)/greywacke_$1.sdc REPORT=$(EOL_DIR)/flat_$1_$2.txt \
 	$(PNR_RUN) flow/flat_timing.tcl > $(EOL_DIR)/flat_$1_$2.log 2>&1 \
 		|| { tail -20 $(EOL_DIR)/flat_$1_$2.log; echo "EOL TIMING FAIL: flat $1 $2 did not run"; exit 1; }
 	@tail -1 $(EOL_DIR)/flat_$1_$2.txt | tee -a $(EOL_DIR)/summary.txt
@@ -619,25 +627,32 @@ layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
 	python3 scripts/layout_figures.py $(BUILD)/greywacke/final.def --lef $(BUILD)/deposit/deposit.lef
 
 # SIGN-OFF
-# Every level from its sources to GDS and ECO 1 on the top, the sign-off command on the
-# partition, then on the top and the ECO's top side by side (run 110's top sign-off peaked at
-# 18.1 GB, so the two fit in 48 GB), and the project's own checks on both tops.
-# The IR split reads the sign-off reports.
+# Every level from its sources to GDS, ECO 1 and ECO 2 on the top, the sign-off command on the
+# partition and then on ECO 2's top, and the project's own checks on release 1.1's top and on
+# ECO 2's. The IR split reads the sign-off reports.
 SIGNOFF_DIR := $(BUILD)/signoff
 # ECO_RECORD=--record renews the ECO's figures in runs/signoff.csv, which its record check
 # compares with; a release run leaves it empty.
 ECO_RECORD :=
 
 .PHONY: signoff own-checks
-signoff: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds
-	@mkdir -p $(CI); status=0; \
+signoff: deposit-gds deposit-abstract-routed eco2-sources eco2-synth eco2-gds
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit || status=1; \
-	mkdir -p $(SIGNOFF_DIR); \
+	$(SIGNOFF) run signoff/greywacke-eco2.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco2 || status=1; \
+	$(MAKE) -k own-checks eco2-own-checks || status=1; \
+	exit $$status
+
+# The tops of releases 1.1 and 1.2 side by side (run 111 peaked at 43.6 GB of 47), after the
+# partition's run in build/signoff/deposit, which their levels checks read.
+.PHONY: signoff-releases
+signoff-releases: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke > $(SIGNOFF_DIR)/greywacke.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
 	wait $$top || status=1; cat $(SIGNOFF_DIR)/greywacke.log; \
 	wait $$eco || status=1; cat $(SIGNOFF_DIR)/greywacke-eco1.log; \
-	$(MAKE) -k own-checks eco-own-checks || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: fourstate latency deposit-scan greywacke-scan flat-timing clock-layers layout-figures greywacke-sources-check
