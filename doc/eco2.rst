@@ -15,9 +15,9 @@ In release 1.2's routed netlist the toggle's next state is D = XNOR(P, Q), with 
 - while both resets are asserted, Q = 1 and D = P = 0, as before,
 - otherwise Q = ``toggle_n`` and D = toggle XOR ``frame_done``, with or without the core reset.
 
-That is the patched RTL's function. No cell is added, removed, moved or resized.
+That is the patched RTL's function. The AND2 (an AND2x2) already drives an INVx8 beside it, and with the 28 um to the NOR as well, sign-off read 91.7 ps at the NOR's input at SS against the 90 ps limit in a first layout, so a BUFx4 next to the AND2 (``u_eco2_both_reset``) drives the new branch. No start cell is removed, moved or resized.
 
-The ECO stage (``flow/eco_frame_done.tcl``, ``make eco2-layout``) reads release 1.2's final database and finds each object by query. It follows the toggle's D back to the XNOR, takes the NOR that the ``frame_done`` flop reaches and the AO21 that the toggle's QN reaches, checks that both take the same core reset net, and takes the nearest AND2 of the AO21's two reset nets. In run 113 these were ``_51497_`` (NOR2x2), the core reset net ``net93723`` and ``_18753_`` from ``_39061_``, 28.0 um from the NOR. It then routes the two nets again and stops if any path through them, or the worst path each way between the clocks, misses the flow's margins (10 ps setup, 8 ps hold).
+The ECO stage (``flow/eco_frame_done.tcl``, ``make eco2-layout``) reads release 1.2's final database and finds each object by query. It follows the toggle's D back to the XNOR, takes the NOR that the ``frame_done`` flop reaches and the AO21 that the toggle's QN reaches, checks that both take the same core reset net, and takes the nearest AND2 of the AO21's two reset nets. In run 113 these were ``_51497_`` (NOR2x2), the core reset net ``net93723`` and ``_18753_`` from ``_39061_``, 28.0 um from the NOR. It takes the fill out, places the buffer at the AND2 and legalizes it with every start cell locked (it stands at 20.41, 199.53 um), routes the three touched nets again and puts the fill back. It stops if any path through a touched net, or the worst path each way between the clocks, misses the flow's margins (10 ps setup, 8 ps hold), or if a pin of a touched net passes its slew limit.
 
 Skew budget between the clock pins
 ----------------------------------
@@ -70,22 +70,22 @@ With the budget, the same flat timing gives:
      - 655.7 ps
      - 9.8 ps
    * - ``clk`` to ``axi_clk``, release 1.3
-     - 56.1 ps
-     - 31.5 ps
+     - 56.0 ps
+     - 31.6 ps
      - 435.0 ps
      - 9.0 ps
    * - ``axi_clk`` to ``clk``, release 1.3
-     - 387.4 ps
+     - 367.2 ps
      - 73.5 ps
-     - 638.8 ps
+     - 625.1 ps
      - 9.8 ps
 
-The ECO adds one path from ``axi_clk`` to ``clk``, from the AXI reset synchronizer through the both-resets net to the toggle, which is the worst setup of that direction (387.4 ps at SS).
+The ECO adds one path from ``axi_clk`` to ``clk``, from the AXI reset synchronizer through the both-resets net to the toggle, which is the worst setup of that direction (367.2 ps at SS).
 
 Frozen and targets
 ------------------
 
-The ECO's sign-off configuration (``signoff/greywacke-eco2.toml``) has the same limits as the top, through the locked limits file. Its ``[frozen]`` table starts from release 1.2's final DEF and keeps ports, pins, pin order, outline, placement, clock tree and base layers: the ECO changes metal and vias only. The netlist and logic change by design, and equivalence against the patched RTL judges them.
+The ECO's sign-off configuration (``signoff/greywacke-eco2.toml``) has the same limits as the top, through the locked limits file. Its ``[frozen]`` table starts from release 1.2's final DEF and keeps ports, pins, pin order, outline, placement and clock tree. The netlist and logic change by design, and equivalence against the patched RTL judges them. The base layers change only where the buffer takes the place of fill.
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +94,15 @@ The ECO's sign-off configuration (``signoff/greywacke-eco2.toml``) has the same 
    * - figure
      - target
      - run 113's stage
-   * - cells added, moved, resized
+   * - cells added
+     - at most 1
+     - 1
+   * - cells moved, resized
      - 0
      - 0
    * - nets rerouted
-     - at most 24
-     - 17: the 2 touched nets and 15 neighbours
+     - at most 80
+     - 66: the 3 touched nets and 63 neighbours that the router moved
 
 Verification
 ------------

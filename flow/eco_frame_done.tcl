@@ -119,12 +119,40 @@ puts "eco: toggle enable [$nor getName] [[$nor getMaster] getName], frame_done o
 # EDIT
 # The NOR's core reset input moves to the both-resets net, so P = frame_done & !(both in reset).
 # While both resets are asserted Q is 1 and D = P = 0, as before. Otherwise Q = toggle_n and
-# D = toggle ^ frame_done, whatever rst_n is. No cell is added, moved or resized.
+# D = toggle ^ frame_done, whatever rst_n is. The AND2 drives an INVx8 beside it, and with the
+# 28 um to the NOR as well it reached the NOR at 91.7 ps against the 90 ps limit at SS (run
+# 113), so a buffer next to the AND2 drives the new branch. No start cell is moved or resized.
 global_route -start_incremental
-set touched [list $reset_net $both_net]
+set reset_net [$reset_pin getNet]
+set branch [odb::dbNet_create $block eco2_both_reset]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] u_eco2_both_reset]
+[$buffer findITerm A] connect $both_net
+[$buffer findITerm Y] connect $branch
 $reset_pin disconnect
-$reset_pin connect $both_net
-puts "eco: [$nor getName]/[[$reset_pin getMTerm] getName] moved from [$reset_net getName] to [$both_net getName]"
+$reset_pin connect $branch
+set touched [list $reset_net $both_net $branch]
+puts "eco: [$nor getName]/[[$reset_pin getMTerm] getName] moved from [$reset_net getName] to [$branch getName],\
+    which u_eco2_both_reset drives from [$both_net getName]"
+global_connect
+
+# PLACEMENT
+# The buffer starts at the AND2 and is legalized with every start cell locked. Fill is taken
+# out first and put back after routing.
+remove_fillers
+$buffer setLocation {*}[$both getLocation]
+$buffer setPlacementStatus PLACED
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst eq $buffer || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+lassign [$buffer getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+puts "eco: u_eco2_both_reset at [format {%.3f %.3f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+check_placement
 write_verilog $results/eco_place.v
 save_stage eco_1_edit
 
@@ -171,8 +199,26 @@ foreach {from to} [list $clk_registers $axi_registers $axi_registers $clk_regist
             >> $results/eco2_timing.txt
     }
 }
+# No pin of a touched net may pass its slew limit, with the scan ports free.
+unset_case_analysis [get_ports $repair_free_ports]
+report_check_types -max_slew -violators > $results/eco2_slew.txt
+set_case_analysis 0 [get_ports $repair_free_ports]
+set touched_names [lmap net $touched { $net getName }]
+set file [open $results/eco2_slew.txt]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} continue
+    if {[catch {get_nets -of_objects [get_pins $pin]} net] || $net eq ""} continue
+    if {[get_full_name $net] in $touched_names} { lappend failures "$pin over its slew limit" }
+}
+close $file
 if {[llength $failures]} { error "eco: paths fail: [join $failures {; }]" }
 puts "eco: every path through the [llength $touched] touched nets and between the clocks meets its margins"
+save_stage eco_3_check
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
 save_stage final
 write_verilog $results/final.v
 
@@ -192,6 +238,6 @@ close $report
 set summary [open $results/eco_summary.txt a]
 puts $summary "router markers $markers"
 puts $summary "wiring faults [check_wiring]"
-puts $summary "cells added 0"
+puts $summary "cells added 1"
 close $summary
 report_cell_usage > $results/eco_cells.txt

@@ -107,12 +107,12 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives both 
 # The edited top against release 1.2's final layout. Fill is not counted among its cells.
 [frozen]
 start = "build/eco/greywacke/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "netlist and logic change by design: one input of the NOR in the frame toggle's enable moves from the core reset net to the both-resets net, and no cell is added, removed, moved or resized"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "netlist and logic change by design: one input of the NOR in the frame toggle's enable moves from the core reset net to the both-resets net through one new buffer; base_layers changes where the buffer takes the place of fill"
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_moved"
@@ -122,8 +122,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The two nets that the ECO touches, and the neighbours whose wires the router moves (15 in
-# the stage's first run on release 1.2).
+# The three nets that the ECO touches, and the neighbours whose wires the router moves (63
+# in the stage's run on release 1.2).
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 80
