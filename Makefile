@@ -628,17 +628,21 @@ layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
 
 # SIGN-OFF
 # Every level from its sources to GDS, ECO 1 and ECO 2 on the top, the sign-off command on the
-# partition and then on ECO 2's top, and the project's own checks on release 1.1's top and on
-# ECO 2's. The IR split reads the sign-off reports.
+# partition while the top is built, then on ECO 2's top, whose levels check reads the
+# partition's run, and the project's own checks on release 1.1's top and on ECO 2's. The IR
+# split reads the sign-off reports.
 SIGNOFF_DIR := $(BUILD)/signoff
 # ECO_RECORD=--record renews the ECO's figures in runs/signoff.csv, which its record check
 # compares with; a release run leaves it empty.
 ECO_RECORD :=
 
 .PHONY: signoff own-checks
-signoff: deposit-gds deposit-abstract-routed eco2-sources eco2-synth eco2-gds
+signoff: deposit-gds deposit-abstract-routed
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
-	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit || status=1; \
+	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit > $(SIGNOFF_DIR)/deposit.log 2>&1 & deposit=$$!; \
+	$(MAKE) eco2-sources eco2-synth eco2-gds || status=1; \
+	wait $$deposit || status=1; cat $(SIGNOFF_DIR)/deposit.log; \
+	[ $$status -eq 0 ] || exit 1; \
 	$(SIGNOFF) run signoff/greywacke-eco2.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco2 || status=1; \
 	$(MAKE) -k own-checks eco2-own-checks || status=1; \
 	exit $$status

@@ -53,3 +53,22 @@ greywacke-eco1,synth_cells,30036
 greywacke-eco1,throughput_ratio,0.9965
 greywacke-eco1,timed_endpoints,43977
 greywacke-eco1,wire_length_um,1.09022e+06
+greywacke-eco2,bench_cycles,46697
+greywacke-eco2,bench_particles_per_cycle,0.9965
+greywacke-eco2,bench_rated_particles_per_cycle,1
+greywacke-eco2,bench_sparse_particles_per_cycle,0.962
+greywacke-eco2,cell_area_um2,9475.72
+greywacke-eco2,core_area_um2,91550.4
+greywacke-eco2,die_area_um2,92889.5
+greywacke-eco2,die_aspect,1.49892
+greywacke-eco2,excepted_endpoints,3903
+greywacke-eco2,exceptions,7
+greywacke-eco2,hold_slack_ns,0.002551
+greywacke-eco2,max_delays_ns,36.166
+greywacke-eco2,period_ns,0.952
+greywacke-eco2,power_mw,155.511
+greywacke-eco2,setup_slack_ns,0.009302
+greywacke-eco2,synth_cells,30144
+greywacke-eco2,throughput_ratio,0.9965
+greywacke-eco2,timed_endpoints,43977
+greywacke-eco2,wire_length_um,1.09026e+06
