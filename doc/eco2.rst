@@ -44,7 +44,7 @@ The crossings between ``clk`` and ``axi_clk`` are timed as synchronous paths, so
      - 675.7 ps
      - 29.8 ps
 
-The engine tolerates 29.0 ps either way at FF and 51.6 ps at SS. We give the chip 20 ps either way at every corner: ``axi_clk`` must reach the engine's pin within 20 ps of ``clk``, early or late. That leaves 9.0 ps of hold at FF, just above the flow's hold margin of 8 ps. A larger budget would eat into it, and a hold miss in silicon cannot be cured by slowing the clock.
+By flat timing the engine tolerates 29.0 ps either way at FF and 51.6 ps at SS. Sign-off, which times the top with the partitions' views and its own extraction, reads the hold of the worst crossing at FF (``u_register_block.committed_box_lo[86]`` to ``u_working_config.box_lo[86]``, ``axi_clk`` to ``clk``) 7 ps tighter, 22.6 ps without a budget. We give the chip 20 ps either way at every corner: ``axi_clk`` must reach the engine's pin within 20 ps of ``clk``, early or late. That leaves 9.0 ps of hold at FF in flat timing and 2.6 ps at sign-off (run 113). A larger budget would need hold delay on the crossings, and a hold miss in silicon cannot be cured by slowing the clock.
 
 ``constraints/eco2/greywacke_func.sdc`` reads the released functional constraints and adds the budget as uncertainty between the two clocks, in both directions: 50 ps for setup and 28 ps for hold, the grade's 30 ps and 8 ps plus 20 ps. An uncertainty between two clocks replaces that of the clock, so paths inside each domain keep the grade's. The sign-off configuration, the ECO stage, flat timing and the hand-off read it, and the hand-off's functional SDC (``make eco2-handoff``) holds it as ``set_clock_uncertainty -rise_from ... -rise_to ...`` lines. The shift mode keeps its constraints, since the tester drives both clocks from one source.
 
@@ -109,4 +109,4 @@ Verification
 
 The bench patch (``eco/frame_done_bench.patch``) adds the test ``frame_done_reset``, which runs after ``core_reset`` in one bench run. A frame of one coarse particle waits at its frame-end header with ``out_ready`` low, ``out_ready`` rises so that the record is transferred at edge T, and ``rst_n`` falls 1 ps after edge T + k for k from -2 to 3, held for 8 ``clk`` cycles, on both phases of ``axi_clk`` and both parities of the event toggles (24 points). Where the ports showed the transfer before ``rst_n`` fell, ``FRAME_DONE`` must read 1 from T + 8 on, 16 cycles after the release and when ``in_ready`` rises, and 0 where they did not. ``FRAME_COUNT`` and ``DROP_COUNT`` must restart, and a frame after the reset must count as the first. On release 1.2's RTL the test fails at the four T + 0 points (13 errors), and on the patched RTL it passes in 35,731 cycles. The existing ``core_reset`` test asserts the reset at the falling edge before the transfer, so it never reached T + 0. The particle is the reset case's coarse particle with its charge set to zero, because no case has a one-particle frame, and the tile record is still sent and compared.
 
-``make signoff`` rebuilds releases 1.1 and 1.2, applies ECO 2, and runs the sign-off command on ``deposit`` and then on ``greywacke-eco2``. The own checks run on release 1.1's top and on ECO 2's (``make eco2-own-checks``): the four-state start of the patched RTL, scan shift through every chain of the edited top, flat timing under the budget, clock layers, the SLVT share and utilization, and the IR split. ``make eco2-handoff`` writes the ECO's top views in ``build/eco2/handoff`` and reads them back.
+``make signoff`` rebuilds releases 1.1 and 1.2, applies ECO 2, and runs the sign-off command on ``deposit`` and then on ``greywacke-eco2``. In run 113 ``greywacke-eco2`` gave SIGNOFF PASS with 30 checks passed (``frozen``, ``equiv``, ``rtl``, ``bench``, ``electrical``, ``sdc``, ``levels`` and ``goals`` among them): setup +9.3 ps at SS and +135.2 ps at FF, hold +25.7 ps at SS and +2.6 ps at FF (the crossing above), one cell added, none moved, resized or removed, and 66 nets rerouted. IR drop, power and outline are release 1.2's. The own checks run on release 1.1's top and on ECO 2's (``make eco2-own-checks``): the four-state start of the patched RTL, scan shift through every chain of the edited top, flat timing under the budget, clock layers, the SLVT share and utilization, and the IR split. ``make eco2-handoff`` writes the ECO's top views in ``build/eco2/handoff`` and reads them back.

@@ -46,7 +46,7 @@ The pin counts follow from the ports and do not change with the floorplan. Posit
 Clocks
 ------
 
-``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase: ``axi_clk`` must reach its pin within 20 ps of ``clk``, early or late, at every corner. The functional constraints carry that budget as uncertainty between the two clocks, in both directions, so sign-off times the crossings with it and the hand-off SDC holds it. The worst crossing then keeps 9.0 ps of hold at FF in flat timing, and the budget cannot grow much beyond that (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*, run 113). Release 1.3 carries the budget. The constraints of releases 1.1 and 1.2 give the two pins no skew, and release 1.2's top meets the same budget in flat timing.
+``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase: ``axi_clk`` must reach its pin within 20 ps of ``clk``, early or late, at every corner. The functional constraints carry that budget as uncertainty between the two clocks, in both directions, so sign-off times the crossings with it and the hand-off SDC holds it. The worst crossing then keeps 2.6 ps of hold at FF at sign-off and 9.0 ps in flat timing, so the budget cannot grow without hold delay on the crossings (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*, run 113). Release 1.3 carries the budget. The constraints of releases 1.1 and 1.2 give the two pins no skew, and release 1.2's top meets the same budget in flat timing.
 
 Inside the engine, ``axi_clk`` is delayed at its pin until it reaches the register block together with ``clk`` at the working configuration. Every port budget counts from the mean clock arrival at the engine's own registers. The chip's registers at the engine's ports must be clocked at that arrival, so the engine's clock pins are reached earlier than those registers by the engine's insertion delay. The ECO stage's summary of the top (``make greywacke-eco``) gives it. On run 107 the mean arrival at the top's flops is 388.4 ps at SS and 241.7 ps at FF, with a spread of 36.2 ps and 26.9 ps, in the layout tool's timing.
 

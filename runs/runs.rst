@@ -1167,3 +1167,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes; SIGNOFF PASS, 29, 30 and 31 checks
      - 8,456 (deposit), 60,203 (greywacke), 60,204 (greywacke-eco1)
      - `ECO 1 signed off, and release 1.2 <17-eco1-and-release-1-2.rst>`_; the README's release 1.2
+   * - 113
+     - greywacke-eco2
+     - ECO 2 on release 1.2's top, rebuilt from an empty build: the stage's first layout (no cell, 17 nets rerouted) failed ``electrical`` at 91.7 ps on the toggle's NOR; with one BUFx4 beside the AND2, 66 nets rerouted, ``signoff run`` with ``--record``; ``make eco2-crossings``, flat timing, scan shift and the hand-off pass
+     - +9.3
+     - 0.00
+     - +25.7 (SS), +2.6 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 30 checks
+     - 60,204
+     - `ECO 2 signed off, and release 1.3 <18-eco2-and-release-1-3.rst>`_
