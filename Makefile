@@ -644,7 +644,7 @@ signoff: deposit-gds deposit-abstract-routed
 	wait $$deposit || status=1; cat $(SIGNOFF_DIR)/deposit.log; \
 	[ $$status -eq 0 ] || exit 1; \
 	$(SIGNOFF) run signoff/greywacke-eco2.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco2 || status=1; \
-	$(MAKE) -k own-checks eco2-own-checks || status=1; \
+	$(MAKE) -k release-checks eco2-own-checks || status=1; \
 	exit $$status
 
 # The tops of releases 1.1 and 1.2 side by side (run 111 peaked at 43.6 GB of 47), after the
@@ -656,8 +656,13 @@ signoff-releases: deposit-gds deposit-abstract-routed greywacke-gds eco-sources 
 	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
 	wait $$top || status=1; cat $(SIGNOFF_DIR)/greywacke.log; \
 	wait $$eco || status=1; cat $(SIGNOFF_DIR)/greywacke-eco1.log; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) -k own-checks eco-own-checks || status=1; \
 	exit $$status
 
-own-checks: fourstate latency deposit-scan greywacke-scan flat-timing clock-layers layout-figures greywacke-sources-check
+# The IR split of release 1.1's top reads that top's sign-off report, which only make
+# signoff-releases writes, so make signoff runs the other checks alone (release-checks).
+.PHONY: release-checks
+release-checks: fourstate latency deposit-scan greywacke-scan flat-timing clock-layers layout-figures greywacke-sources-check
+
+own-checks: release-checks
 	python3 scripts/ir_split.py $(SIGNOFF_DIR)/deposit/report.json $(SIGNOFF_DIR)/greywacke/report.json
