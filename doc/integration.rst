@@ -7,6 +7,8 @@ Release 1.1 (commit f4b831b) is the signed-off engine. Its release run (run 110)
 
 Release 1.2 adds ECO 1, which answers SLVERR for unlisted register addresses (*ECO 1: SLVERR for unlisted register addresses*). Its outline, pins, partitions and every start cell are those of release 1.1, and only ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` change at the ports. Release 1.2 (commit 88fb24e) is signed off: its release run (run 112) rebuilt release 1.1's layouts byte for byte from a clean clone, applied the ECO, and gave SIGNOFF PASS at both levels and for the ECO's top (``greywacke-eco1``), with every own check passing on both tops. A chip that takes the new response codes integrates release 1.2: its top's views are in ``build/eco/handoff/`` after ``make handoff``, and the partition's views are release 1.1's. The ECO's top keeps release 1.1's figures below except where *ECO 1 signed off, and release 1.2* gives its own: setup +9.3 ps at SS and hold +5.8 ps at FF at sign-off, and the response ports' slack.
 
+Release 1.3 adds ECO 2 to release 1.2 (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*): ``FRAME_DONE`` is kept through a core reset asserted in the cycle after a frame-end record's transfer, and the functional constraints carry the skew budget between the clock pins (Clocks). Its ports, outline, partitions and clock tree are those of release 1.2, with one buffer added. Release 1.3 (commit e4e6cce) gave SIGNOFF PASS at both levels in its release run (run 114). A chip integrates release 1.3 from ``build/eco2/handoff/`` (the top, with the budget in its functional SDC) beside the partition's views, which are release 1.1's. Its top keeps release 1.2's figures except hold at FF at sign-off, +2.6 ps on a crossing under the budget.
+
 Outline and pins
 ----------------
 

@@ -132,6 +132,20 @@ Run 113: sign-off of ECO 2's top
 
 The crossing's hold at FF is 7 ps tighter at sign-off than in flat timing (+2.6 against +9.8 ps), which sets how far the budget can go. The own checks on ECO 2's top pass: four-state start of the patched RTL, scan shift through 20 chains (``SCAN PASS: 20 chains shift 16-bit patterns through 1003 to 3032 flops``), clock layers, SLVT share and utilization, and the IR split (VDD 1.839% and VSS 1.946% for both levels, against 2.5%).
 
+Run 114: release 1.3
+--------------------
+
+``make signoff`` as one command on a fresh clone of e4e6cce beside the lock, with an empty build folder linked under ``/var/cache`` and CI's run on 6db82c6 beside it for its first 31 minutes (CI passed in 1,858 s). The machine's used memory peaked at 27.3 GB. Every layout came out byte for byte as in runs 112 and 113 (DEF sha256 247f6de5, 454685ca and 47f3a04c for the partition, release 1.1's top and ECO 1's; ECO 2's DEF 37602540 and GDS 162263d0). Lines from its log::
+
+    SIGNOFF PASS deposit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS greywacke-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    IR SPLIT FAIL: greywacke: no IR result ([Errno 2] No such file or directory: 'build/signoff/greywacke/report.json')
+    IR SPLIT PASS
+    make: *** [Makefile:641: signoff] Error 1
+
+``make signoff`` exited 2 after 9,385 s. Every own check passed but the IR split of release 1.1's top, which ``make own-checks`` ran and which reads that top's sign-off report, which ``make signoff`` no longer writes. ECO 2's IR split passed. Commit 806abf9 gives ``make signoff`` the same checks without that split (``make release-checks``); on the same clone at 806abf9, ``make release-checks eco2-own-checks`` passed in 105 s with the same figures. ``make handoff`` on the clone took 236 s: VIEWS PASS and GDS PASS for both levels and for both ECOs' tops, release 1.1's and ECO 1's GDS byte for byte as before (d0141761, 450ee29b), and ECO 2's functional SDC with the 16 lines of the budget beside the grade's 4. A ``make signoff`` on a fresh clone of 806abf9 was not run in this session, nor ``make signoff-releases``.
+
 Not run or open
 ---------------
 

@@ -1177,3 +1177,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes; SIGNOFF PASS, 30 checks
      - 60,204
      - `ECO 2 signed off, and release 1.3 <18-eco2-and-release-1-3.rst>`_
+   * - 114
+     - deposit, greywacke-eco2
+     - release 1.3's run: ``make signoff`` from a fresh clone of e4e6cce beside the lock with an empty build, 156 minutes, exit 2 from release 1.1's IR split, which read a report that ``make signoff`` no longer writes (recipe mended in 806abf9, whose checks then passed on the same clone); ``make handoff`` 236 s; all layouts byte for byte as runs 112 and 113; every other own check passes
+     - +15.1 (deposit), +9.3 (greywacke-eco2)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +2.6 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 31 checks
+     - 8,456 (deposit), 60,204 (greywacke-eco2)
+     - `ECO 2 signed off, and release 1.3 <18-eco2-and-release-1-3.rst>`_; the README's release 1.3
