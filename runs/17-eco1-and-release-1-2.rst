@@ -6,7 +6,7 @@ Run 111 is ``make signoff ECO_RECORD=--record`` as one command on a fresh clone 
 Run 111: the ECO's first whole sign-off
 ---------------------------------------
 
-The clone stood in a folder with no lock beside it, so ``lock`` had nothing to compare in this run (N/A at all three configurations, with the reason ``there is no ../shared/lock``); run 112 stood beside it. ``make signoff`` exited 0 after 8,501 s (142 minutes), with CI's run beside it for its first 22 minutes, and ``make handoff`` on the same clone took 93 s (VIEWS PASS and GDS PASS for both levels of release 1.1 and for the ECO's top). Lines from its log::
+The clone stood in a folder with no lock beside it, so ``lock`` had nothing to compare in this run (N/A at all three configurations, with the reason that no lock stood beside the clone); run 112 stood beside it. ``make signoff`` exited 0 after 8,501 s (142 minutes), with CI's run beside it for its first 22 minutes, and ``make handoff`` on the same clone took 93 s (VIEWS PASS and GDS PASS for both levels of release 1.1 and for the ECO's top). Lines from its log::
 
     SIGNOFF PASS deposit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS greywacke: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
