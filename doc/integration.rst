@@ -3,11 +3,13 @@ Integration of greywacke-cae
 
 greywacke-cae is placed on the chip as a hard block, eight times. Each copy is the top level ``greywacke`` with its four partitions ``deposit`` and 40 register-file macros inside, fed from its own microbumps over M9, clocked by ``clk`` and by ``axi_clk`` divided from it, and built for the long-life grade of 1.05 GHz at SS, 0.63 V and 100 C. These notes give what the chip team needs to place and connect a copy. The ports and records are in *Interface of greywacke-cae*, and the budgets behind them in *greywacke-cae specification*.
 
-Release 1.1 (commit f4b831b) is the signed-off engine. Its release run (run 110) rebuilt the partition to run 97's layout and the top to run 107's, byte for byte, and gave SIGNOFF PASS at both levels with every own check passing, so the figures below, which name runs 97 and 107, are release 1.1's. ``make handoff`` prints the outline of each level and its pins on each edge, and writes a pin list with the edge, layer and centre of every pin.
+The latest release is 1.3 (commit e4e6cce). A chip integrates the latest release. Earlier releases are kept so that make rebuilds them.
 
-Release 1.2 adds ECO 1, which answers SLVERR for unlisted register addresses (*ECO 1: SLVERR for unlisted register addresses*). Its outline, pins, partitions and every start cell are those of release 1.1, and only ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` change at the ports. Release 1.2 (commit 88fb24e) is signed off: its release run (run 112) rebuilt release 1.1's layouts byte for byte from a clean clone, applied the ECO, and gave SIGNOFF PASS at both levels and for the ECO's top (``greywacke-eco1``), with every own check passing on both tops. A chip that takes the new response codes integrates release 1.2: its top's views are in ``build/eco/handoff/`` after ``make handoff``, and the partition's views are release 1.1's. The ECO's top keeps release 1.1's figures below except where *ECO 1 signed off, and release 1.2* gives its own: setup +9.3 ps at SS and hold +5.8 ps at FF at sign-off, and the response ports' slack.
+Release 1.3 adds ECO 2 to release 1.2 (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*): ``FRAME_DONE`` is kept through a core reset asserted in the cycle after a frame-end record's transfer, and the functional constraints carry the skew budget between the clock pins (Clocks). Its ports, outline, partitions and clock tree are those of release 1.2, with one buffer added. It gave SIGNOFF PASS at both levels in its release run (run 114). Its top's views are in ``build/eco2/handoff/`` after ``make handoff`` (with the budget in the functional SDC), and the partition's views are release 1.1's. Its top keeps release 1.2's figures except hold at FF at sign-off, +2.6 ps on a crossing under the budget.
 
-Release 1.3 adds ECO 2 to release 1.2 (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*): ``FRAME_DONE`` is kept through a core reset asserted in the cycle after a frame-end record's transfer, and the functional constraints carry the skew budget between the clock pins (Clocks). Its ports, outline, partitions and clock tree are those of release 1.2, with one buffer added. Release 1.3 (commit e4e6cce) gave SIGNOFF PASS at both levels in its release run (run 114). A chip integrates release 1.3 from ``build/eco2/handoff/`` (the top, with the budget in its functional SDC) beside the partition's views, which are release 1.1's. Its top keeps release 1.2's figures except hold at FF at sign-off, +2.6 ps on a crossing under the budget.
+Release 1.2 (commit 88fb24e) adds ECO 1, which answers SLVERR for unlisted register addresses (*ECO 1: SLVERR for unlisted register addresses*). Its outline, pins, partitions and every start cell are those of release 1.1, and only ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` change at the ports. Its release run (run 112) rebuilt release 1.1's layouts byte for byte from a clean clone, applied the ECO, and gave SIGNOFF PASS at both levels and for the ECO's top (``greywacke-eco1``), with every own check passing on both tops. Its top keeps release 1.1's figures below except where *ECO 1 signed off, and release 1.2* gives its own: setup +9.3 ps at SS and hold +5.8 ps at FF at sign-off, and the response ports' slack.
+
+Release 1.1 (commit f4b831b) is the engine on which the ECOs are made. Its release run (run 110) rebuilt the partition to run 97's layout and the top to run 107's, byte for byte, and gave SIGNOFF PASS at both levels with every own check passing, so the figures below, which name runs 97 and 107, are release 1.1's. ``make handoff`` prints the outline of each level and its pins on each edge, and writes a pin list with the edge, layer and centre of every pin.
 
 Outline and pins
 ----------------

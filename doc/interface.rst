@@ -191,11 +191,11 @@ The response code depends on the release.
    * - 1.1
      - OKAY
      - OKAY
-   * - 1.2 (ECO 1)
+   * - 1.2 and later (ECO 1)
      - OKAY
      - SLVERR (``2'b10`` on ``s_axi_bresp`` or ``s_axi_rresp``). The read still returns zero and the write is still ignored.
 
-A write response gives the code of the address of the write that it answers, and a read response that of the read whose data it carries. An address that waits on the bus while a response is held does not change the response. In release 1.2, ``s_axi_bresp`` and ``s_axi_rresp`` are defined only while ``s_axi_bvalid`` or ``s_axi_rvalid`` is high, as AXI4-Lite has it, and can be unknown after reset until the first access, like ``s_axi_rdata``.
+A write response gives the code of the address of the write that it answers, and a read response that of the read whose data it carries. An address that waits on the bus while a response is held does not change the response. From release 1.2 on, ``s_axi_bresp`` and ``s_axi_rresp`` are defined only while ``s_axi_bvalid`` or ``s_axi_rvalid`` is high, as AXI4-Lite has it, and can be unknown after reset until the first access, like ``s_axi_rdata``.
 
 Where requests meet
 -------------------
@@ -241,7 +241,7 @@ Where requests meet
    * - a particle outside the mesh
      - dropped and counted in ``DROP_COUNT``; it does not close the open tile
 
-The outcomes that give SLVERR are those of release 1.2. Release 1.1 answers OKAY in those cases, with the same data and the same effect on the registers.
+The outcomes that give SLVERR are those from release 1.2 on. Release 1.1 answers OKAY in those cases, with the same data and the same effect on the registers.
 
 Resets
 ------
