@@ -237,7 +237,7 @@ HANDOFF_BLOCK_LIBS := $(HANDOFF)/deposit/deposit_ss.lib
 HANDOFF_SCRIPTS := flow/handoff.tcl scripts/check_views.tcl scripts/check_gds.py
 
 .PHONY: handoff
-handoff: $(HANDOFF_LOGS)/deposit_checks.txt $(HANDOFF_LOGS)/greywacke_checks.txt eco-handoff eco2-handoff
+handoff: $(HANDOFF_LOGS)/deposit_checks.txt $(HANDOFF_LOGS)/greywacke_checks.txt eco-handoff eco2-handoff eco3-handoff
 	@grep -h "PASS\|FAIL" $(filter %.txt,$^)
 
 # A level's routed results come from build/LEVEL unless FINAL_DIR_LEVEL names another folder,
@@ -330,6 +330,7 @@ greywacke-sources-check: $(BUILD)/greywacke/final.odb
 include tools/equivalence/equivalence.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 FORCE:
 
@@ -346,9 +347,9 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_placed.png $(BUIL
 # The README's test command: the bench with its coverage and mutants at both levels, the
 # partition through placement with the flow's own checks, equivalence of its netlist, the
 # constraints at every level before routing, the floorplan check and the project's own short
-# checks, with the function checks and the four-state start of ECO 1's and ECO 2's patched
-# copies. Each sign-off run gets a folder of its own, because a run empties its folder. The
-# function checks of the two levels and of the ECOs run side by side, four jobs each.
+# checks, with the function checks and the four-state start of the ECOs' patched copies. Each
+# sign-off run gets a folder of its own, because a run empties its folder. The function checks
+# of the two levels and of the ECOs run side by side, four jobs each.
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -356,7 +357,7 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci: tools-check ci-function ci-flow ci-early ci-own
 
-ci-function: eco-sources eco2-sources
+ci-function: eco-sources eco2-sources eco3-sources
 	@mkdir -p $(CI); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml --only $(CI_FUNCTION) -j 4 --out $(CI)/deposit-function \
 		> $(CI)/deposit-function.log 2>&1 & deposit=$$!; \
@@ -364,13 +365,16 @@ ci-function: eco-sources eco2-sources
 		--out $(CI)/greywacke-eco1-function > $(CI)/greywacke-eco1-function.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/greywacke-eco2.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
 		--out $(CI)/greywacke-eco2-function > $(CI)/greywacke-eco2-function.log 2>&1 & eco2=$$!; \
+	$(SIGNOFF) run signoff/greywacke-eco3.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
+		--out $(CI)/greywacke-eco3-function > $(CI)/greywacke-eco3-function.log 2>&1 & eco3=$$!; \
 	$(SIGNOFF) run signoff/greywacke.toml --only $(CI_FUNCTION) -D deposit_views=$(BUILD)/deposit -j 4 \
 		--out $(CI)/greywacke-function > $(CI)/greywacke-function.log 2>&1 || status=1; \
 	wait $$deposit || status=1; \
 	wait $$eco || status=1; \
 	wait $$eco2 || status=1; \
+	wait $$eco3 || status=1; \
 	cat $(CI)/deposit-function.log $(CI)/greywacke-function.log $(CI)/greywacke-eco1-function.log \
-		$(CI)/greywacke-eco2-function.log; \
+		$(CI)/greywacke-eco2-function.log $(CI)/greywacke-eco3-function.log; \
 	exit $$status
 
 ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywacke-synth
@@ -382,7 +386,7 @@ ci-early: ci-flow
 # The project's own short checks: four-state start, latency, scan shift on the placed partition
 # and the ghost unit's window relation.
 ci-own: ci-flow
-	$(MAKE) fourstate eco-fourstate eco2-fourstate latency deposit-scan ghost-relation
+	$(MAKE) fourstate eco-fourstate eco2-fourstate eco3-fourstate latency deposit-scan ghost-relation
 	python3 scripts/layout_figures.py $(BUILD)/deposit/place.def
 
 # OWN CHECKS
@@ -627,9 +631,9 @@ layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
 	python3 scripts/layout_figures.py $(BUILD)/greywacke/final.def --lef $(BUILD)/deposit/deposit.lef
 
 # SIGN-OFF
-# Every level from its sources to GDS, ECO 1 and ECO 2 on the top, the sign-off command on the
-# partition while the top is built, then on ECO 2's top, whose levels check reads the
-# partition's run, and the project's own checks on release 1.1's top and on ECO 2's. The IR
+# Every level from its sources to GDS, ECOs 1, 2 and 3 on the top, the sign-off command on the
+# partition while the top is built, then on ECO 3's top, whose levels check reads the
+# partition's run, and the project's own checks on release 1.1's top and on ECO 3's. The IR
 # split reads the sign-off reports.
 SIGNOFF_DIR := $(BUILD)/signoff
 # ECO_RECORD=--record renews the ECO's figures in runs/signoff.csv, which its record check
@@ -640,23 +644,26 @@ ECO_RECORD :=
 signoff: deposit-gds deposit-abstract-routed
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit > $(SIGNOFF_DIR)/deposit.log 2>&1 & deposit=$$!; \
-	$(MAKE) eco2-sources eco2-synth eco2-gds || status=1; \
+	$(MAKE) eco3-sources eco3-synth eco3-gds || status=1; \
 	wait $$deposit || status=1; cat $(SIGNOFF_DIR)/deposit.log; \
 	[ $$status -eq 0 ] || exit 1; \
-	$(SIGNOFF) run signoff/greywacke-eco2.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco2 || status=1; \
-	$(MAKE) -k release-checks eco2-own-checks || status=1; \
+	$(SIGNOFF) run signoff/greywacke-eco3.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco3 || status=1; \
+	$(MAKE) -k release-checks eco3-own-checks || status=1; \
 	exit $$status
 
-# The tops of releases 1.1 and 1.2 side by side (run 111 peaked at 43.6 GB of 47), after the
-# partition's run in build/signoff/deposit, which their levels checks read.
+# The tops of releases 1.1 and 1.2 side by side (run 111 peaked at 43.6 GB of 47), then that of
+# release 1.3, after the partition's run in build/signoff/deposit, which their levels checks
+# read.
 .PHONY: signoff-releases
-signoff-releases: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds
+signoff-releases: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds \
+		eco2-sources eco2-synth eco2-gds
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke > $(SIGNOFF_DIR)/greywacke.log 2>&1 & top=$$!; \
 	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
 	wait $$top || status=1; cat $(SIGNOFF_DIR)/greywacke.log; \
 	wait $$eco || status=1; cat $(SIGNOFF_DIR)/greywacke-eco1.log; \
-	$(MAKE) -k own-checks eco-own-checks || status=1; \
+	$(SIGNOFF) run signoff/greywacke-eco2.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco2 || status=1; \
+	$(MAKE) -k own-checks eco-own-checks eco2-own-checks || status=1; \
 	exit $$status
 
 # The IR split of release 1.1's top reads that top's sign-off report, which only make
