@@ -72,3 +72,22 @@ greywacke-eco2,synth_cells,30144
 greywacke-eco2,throughput_ratio,0.9965
 greywacke-eco2,timed_endpoints,43977
 greywacke-eco2,wire_length_um,1.09026e+06
+greywacke-eco3,bench_cycles,46697
+greywacke-eco3,bench_particles_per_cycle,0.9965
+greywacke-eco3,bench_rated_particles_per_cycle,1
+greywacke-eco3,bench_sparse_particles_per_cycle,0.962
+greywacke-eco3,cell_area_um2,9475.8
+greywacke-eco3,core_area_um2,91550.4
+greywacke-eco3,die_area_um2,92889.5
+greywacke-eco3,die_aspect,1.49892
+greywacke-eco3,excepted_endpoints,3903
+greywacke-eco3,exceptions,7
+greywacke-eco3,hold_slack_ns,0.002558
+greywacke-eco3,max_delays_ns,36.166
+greywacke-eco3,period_ns,0.952
+greywacke-eco3,power_mw,155.511
+greywacke-eco3,setup_slack_ns,0.009302
+greywacke-eco3,synth_cells,30334
+greywacke-eco3,throughput_ratio,0.9965
+greywacke-eco3,timed_endpoints,43977
+greywacke-eco3,wire_length_um,1.09025e+06
