@@ -177,7 +177,7 @@ All registers are 32 bits wide at word addresses. The table lists words 0 to 23 
      - RW
      - x in bits 8:0, y in 17:9, z in 26:18 (exclusive)
 
-``ORIGIN``, ``FINE_OFFSET`` and the boxes are shadow registers. Reading them returns the shadow. The core works from a copy of the committed configuration, which it loads when the core reset ends and at the first frame boundary after a commit. A commit is made at the ``axi_clk`` edge that raises its write response. It is in force for a frame when it is made at or before the edge that transfers the previous frame's end record, or before the edge that transfers the frame's own first particle, dropped or not. Otherwise it is loaded when that frame's end record has been sent. All shadow and committed fields reset to zero, so after both resets no patch is enabled.
+``ORIGIN``, ``FINE_OFFSET`` and the boxes are shadow registers. Reading them returns the shadow. The core works from a copy of the committed configuration, which it loads when the core reset ends and at the first frame boundary after a commit. A commit is made at the ``axi_clk`` edge that raises its write response. A write whose response ``axi_rst_n`` drops makes no commit from release 1.4 on. Releases 1.1 to 1.3 still commit it at the edge after its address and data are taken. It is in force for a frame when it is made at or before the edge that transfers the previous frame's end record, or before the edge that transfers the frame's own first particle, dropped or not. Otherwise it is loaded when that frame's end record has been sent. All shadow and committed fields reset to zero, so after both resets no patch is enabled.
 
 The response code depends on the release.
 
