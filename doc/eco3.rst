@@ -62,4 +62,4 @@ The bench patch (``eco/commit_reset_bench.patch``) adds the test ``commit_reset`
 
 On release 1.3's RTL the test fails at A + 0 and A + 1 and nowhere else (9 errors, among them ``frame 2: 330 cells differ from the model`` after each reset). On the patched RTL it passes, in 96,165 cycles alone and in 121,761 after ``axi_reset``. The points cover one order of the write's channels, address and data together, with the core idle; a write whose address and data arrive apart, a late ``s_axi_bready`` and a commit that lands during a frame are not swept.
 
-``make signoff`` rebuilds releases 1.1 to 1.3, applies ECO 3, and runs the sign-off command on ``deposit`` and then on ``greywacke-eco3``. In run 115 ``greywacke-eco3`` passed every check but ``goals``, before its target for rerouted nets was set from that run (*ECO 3 signed off, and release 1.4*): setup +9.3 ps at SS and +134.6 ps at FF, hold +25.7 ps at SS and +2.6 ps at FF (the crossing of ECO 2's budget), one cell added, none moved, resized or removed, and 98 nets rerouted. IR drop (VDD 1.59%, VSS 1.72%), power (155.5 mW) and outline are release 1.3's. The own checks run on release 1.1's top and on ECO 3's (``make eco3-own-checks``): the four-state start of the patched RTL, scan shift through every chain of the edited top, flat timing under the budget, clock layers, the SLVT share and utilization, and the IR split. ``make eco3-handoff`` writes the ECO's top views in ``build/eco3/handoff`` and reads them back.
+``make signoff`` rebuilds releases 1.1 to 1.3, applies ECO 3, and runs the sign-off command on ``deposit`` and then on ``greywacke-eco3``. In run 116, release 1.4's run, ``greywacke-eco3`` gave SIGNOFF PASS with 31 checks passed (``frozen``, ``equiv``, ``rtl``, ``bench``, ``electrical``, ``sdc``, ``levels``, ``goals`` and ``record`` among them), with the same figures as run 115: setup +9.3 ps at SS and +134.6 ps at FF, hold +25.7 ps at SS and +2.6 ps at FF (the crossing of ECO 2's budget), one cell added, none moved, resized or removed, and 98 nets rerouted. IR drop (VDD 1.59%, VSS 1.72%), power (155.5 mW) and outline are release 1.3's. The own checks run on release 1.1's top and on ECO 3's (``make eco3-own-checks``): the four-state start of the patched RTL, scan shift through every chain of the edited top, flat timing under the budget, clock layers, the SLVT share and utilization, and the IR split. ``make eco3-handoff`` writes the ECO's top views in ``build/eco3/handoff`` and reads them back.

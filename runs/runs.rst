@@ -1187,3 +1187,23 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 31 checks
      - 8,456 (deposit), 60,204 (greywacke-eco2)
      - `ECO 2 signed off, and release 1.3 <18-eco2-and-release-1-3.rst>`_; the README's release 1.3
+   * - 115
+     - greywacke-eco3
+     - ECO 3 on release 1.3's top: the bench test fails on release 1.3's RTL at A + 0 and A + 1 and passes patched; one AND2 after the commit decode, 98 nets rerouted; ``signoff run`` with ``--record`` passed every check but ``goals`` (98 nets rerouted against a target of 80 carried over from ECO 2, now 120); flat timing, scan shift and the hand-off pass
+     - +9.3
+     - 0.00
+     - +25.7 (SS), +2.6 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF FAIL on goals alone, 29 checks passed
+     - 60,204
+     - `ECO 3 signed off, and release 1.4 <19-eco3-and-release-1-4.rst>`_
+   * - 116
+     - deposit, greywacke-eco3
+     - release 1.4's run: ``make signoff`` from a fresh clone of f4c112d beside the lock with an empty build, 122 minutes, exit 0; ``make handoff`` 246 s; all layouts byte for byte as runs 114 and 115; every own check passes
+     - +15.1 (deposit), +9.3 (greywacke-eco3)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +2.6 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 31 checks
+     - 8,456 (deposit), 60,204 (greywacke-eco3)
+     - `ECO 3 signed off, and release 1.4 <19-eco3-and-release-1-4.rst>`_; the README's release 1.4
