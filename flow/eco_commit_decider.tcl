@@ -303,7 +303,7 @@ global_route -end_incremental
 detailed_route -droute_time_limit $route_time_limit
 save_stage eco_3_route
 
-# CHECK OF THE TOUCHED NETS AND THE CROSSINGS
+# CHECK OF THE TOUCHED NETS, THE CROSSINGS AND THE RESETS
 # Every path through a touched net, and the worst path each way between clk and axi_clk under
 # the skew budget, must meet setup and hold with the flow's margins, and no pin of a touched
 # net may pass its slew limit with the scan ports free, or the stage stops.
@@ -342,8 +342,21 @@ foreach line [split [read $file] "\n"] {
     if {[dict exists $touched [get_full_name $net]]} { lappend failures "$pin over its slew limit" }
 }
 close $file
+# The reset assertion, timed through the synchronizers' clear pins, must still meet the
+# functional constraints' bounds, since the decide gate loads the AXI synchronizer's output.
+set ::sta_preset_clear_arcs_enabled 1
+set report [open $results/eco4_paths.txt a]
+foreach port {rst_n axi_rst_n} {
+    foreach path [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1] {
+        set slack [get_property $path slack]
+        puts $report [format "%-40s %s %8.1f ps" "$port through the clear pins" max $slack]
+        if {$slack < 0} { lappend failures "$port through the clear pins misses its bound by [format %.1f [expr {-$slack}]] ps" }
+    }
+}
+close $report
+set ::sta_preset_clear_arcs_enabled 0
 if {[llength $failures]} { error "eco: paths fail: [join $failures {; }]" }
-puts "eco: every path through the [dict size $touched] touched nets and between the clocks meets its margins"
+puts "eco: every path through the [dict size $touched] touched nets, between the clocks and from the resets meets its margins"
 save_stage eco_4_check
 
 # FILL
