@@ -91,3 +91,22 @@ greywacke-eco3,synth_cells,30334
 greywacke-eco3,throughput_ratio,0.9965
 greywacke-eco3,timed_endpoints,43977
 greywacke-eco3,wire_length_um,1.09025e+06
+greywacke-eco4,bench_cycles,46697
+greywacke-eco4,bench_particles_per_cycle,0.9965
+greywacke-eco4,bench_rated_particles_per_cycle,1
+greywacke-eco4,bench_sparse_particles_per_cycle,0.962
+greywacke-eco4,cell_area_um2,9476.4
+greywacke-eco4,core_area_um2,91550.4
+greywacke-eco4,die_area_um2,92889.5
+greywacke-eco4,die_aspect,1.49892
+greywacke-eco4,excepted_endpoints,3907
+greywacke-eco4,exceptions,7
+greywacke-eco4,hold_slack_ns,0.002554
+greywacke-eco4,max_delays_ns,36.166
+greywacke-eco4,period_ns,0.952
+greywacke-eco4,power_mw,155.512
+greywacke-eco4,setup_slack_ns,0.010094
+greywacke-eco4,synth_cells,30226
+greywacke-eco4,throughput_ratio,0.9965
+greywacke-eco4,timed_endpoints,43982
+greywacke-eco4,wire_length_um,1.0904e+06

@@ -126,10 +126,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The 13 nets that the ECO touches and keeps, among them the clock leaf, the synchronizer's
+# The 14 nets that the ECO touches, 5 of them new, among them the clock leaf, the synchronizer's
 # output and commit_pending's buffered QN, which now runs some 30 um to the AND2 and back,
-# with the neighbours whose wires the router moves to clear its markers. The stage's run on
-# the local build moved 219 nets in all.
+# with the neighbours whose wires the router moves to clear its markers: 220 nets in run 117.
 [[goal]]
 figure = "nets_rerouted"
 max = 240
