@@ -31,7 +31,7 @@ Reset assertion
 - every path from ``rst_n`` and ``axi_rst_n`` meets the functional constraints' bounds (four core periods to the logic, less to the ready and valid outputs), with 278.8 ps and 702.3 ps to spare at SS in run 115,
 - ``axi_rst_n`` reaches the D pin of every committed register and of the toggle 830.8 ps after it falls at the pin, at SS. With the capture clock's latency, uncertainty and setup counted, a reset that falls at least 530.8 ps before an ``axi_clk`` edge at the pin drops that edge's commit whole. The stage holds this lead to 900 ps, below the 952 ps from the ``clk`` edge between two ``axi_clk`` edges.
 
-Nearer the edge than that lead, the commit can be made or dropped register by register, and a register can go metastable, because the reset is asynchronous to ``axi_clk``. Release 1.3 made that commit whole, whenever the reset came. The integration notes (Resets) therefore ask the chip to assert ``axi_rst_n`` alone from a register on a rising edge of ``clk`` or ``axi_clk``, which leaves at least one ``clk`` period, less that register's delay, before the next ``axi_clk`` edge. With ``RESET_LEAD=100`` in its environment the stage stops on too short a lead (430.8 ps late).
+Nearer the edge than that lead, the commit can be made or dropped register by register, and a register can go metastable, because the reset is asynchronous to ``axi_clk``. Release 1.3 made that commit whole, whenever the reset came. ECO 4 mends this in release 1.5 (*ECO 4: one register decides each commit*). With ``RESET_LEAD=100`` in its environment the stage stops on too short a lead (430.8 ps late).
 
 Frozen and targets
 ------------------

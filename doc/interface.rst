@@ -177,7 +177,7 @@ All registers are 32 bits wide at word addresses. The table lists words 0 to 23 
      - RW
      - x in bits 8:0, y in 17:9, z in 26:18 (exclusive)
 
-``ORIGIN``, ``FINE_OFFSET`` and the boxes are shadow registers. Reading them returns the shadow. The core works from a copy of the committed configuration, which it loads when the core reset ends and at the first frame boundary after a commit. A commit is made at the ``axi_clk`` edge that raises its write response. A write whose response ``axi_rst_n`` drops makes no commit from release 1.4 on. Releases 1.1 to 1.3 still commit it at the edge after its address and data are taken. It is in force for a frame when it is made at or before the edge that transfers the previous frame's end record, or before the edge that transfers the frame's own first particle, dropped or not. Otherwise it is loaded when that frame's end record has been sent. All shadow and committed fields reset to zero, so after both resets no patch is enabled.
+``ORIGIN``, ``FINE_OFFSET`` and the boxes are shadow registers. Reading them returns the shadow. The core works from a copy of the committed configuration, which it loads when the core reset ends and at the first frame boundary after a commit. From release 1.5 on, a commit is decided at the ``axi_clk`` edge that raises its write response and made whole at the next ``axi_clk`` edge, even if ``axi_rst_n`` is asserted in between, and a write whose response ``axi_rst_n`` drops makes no commit, except that a fall of ``axi_rst_n`` from 60 ps to 400 ps after the deciding edge, both counted at the pins, can make the commit or not, whether or not ``s_axi_bvalid`` rises. Release 1.4 makes a commit at the edge that raises its response and none if ``axi_rst_n`` falls 531 ps or more before that edge, but a fall less than 531 ps before it can make the commit in part. Releases 1.1 to 1.3 make it at that edge whatever ``axi_rst_n`` does. A commit is in force for a frame when the edge that makes it is at or before the edge that transfers the previous frame's end record, or before the edge that transfers the frame's own first particle, dropped or not. Otherwise it is loaded when that frame's end record has been sent. A read of ``STATUS`` whose address is taken after the edge that raises the commit's response shows ``COMMIT_PENDING`` until the core has loaded the commit. All shadow and committed fields reset to zero, so after both resets no patch is enabled.
 
 The response code depends on the release.
 
@@ -258,7 +258,7 @@ Resets
      - ``in_ready`` and ``out_valid`` fall at once. The frame in progress is aborted, and a record that was being sent is cut short (the mesh buffer is reset with the engine). After release the banks are cleared, which takes at most 160 cycles, and ``in_ready`` stays low until that is done. The core then loads the committed configuration. ``FRAME_COUNT`` and ``DROP_COUNT`` restart from zero. The AXI4-Lite registers keep their values and no commit or frame event is created.
    * - ``axi_rst_n`` alone
      - 4 ``axi_clk`` cycles
-     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` fall at once, and a transfer in progress is dropped. Shadow registers and ``FRAME_DONE`` return to zero. The committed configuration and the core's copy are unchanged, and no commit or frame event is created.
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` fall at once, and a transfer in progress is dropped. Shadow registers and ``FRAME_DONE`` return to zero. The committed configuration and the core's copy are unchanged, apart from a commit that was decided before (Registers), and no commit or frame event is created.
    * - both together
      - 4 ``axi_clk`` cycles, overlapping
      - as both of the above, and the committed configuration returns to zero

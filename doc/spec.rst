@@ -176,7 +176,7 @@ Clocks and resets
 - Only the AXI4-Lite register block runs on ``axi_clk``. Configuration reaches the core as levels that are stable for many cycles.
 - Events cross as toggles with an edge detector on the receiving side: the commit from the AXI block to the core, and the frame end from the core to the AXI block. A one-cycle core pulse can fall between two ``axi_clk`` edges and a one-cycle ``axi_clk`` pulse spans two core edges, so neither can cross as a pulse.
 - A reset of one domain alone creates no event. The sending toggle of each crossing is cleared only when both resets are asserted, and while a domain is in reset its detectors copy the toggle that they watch.
-- The committed configuration is copied from the shadows in the AXI domain, at the edge that raises the response of a write to ``COMMIT``, and not where the AXI reset drops that response. It is cleared only when both resets are asserted. A core reset alone loads it again at release. An AXI reset alone leaves it and the core's copy unchanged.
+- The committed configuration is copied from the shadows in the AXI domain. One register decides the commit at the edge that raises the response of a write to ``COMMIT``, and not where the AXI reset drops that response, and every committed register and the commit toggle take the copy from it at the next edge. It is cleared only when both resets are asserted. A core reset alone loads it again at release. An AXI reset alone leaves it and the core's copy unchanged.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. Every ready and valid port is gated directly by its domain's synchronized reset, so no port accepts or offers a transfer from the moment a reset is asserted. Other registers use synchronous reset or none, so that every flip-flop maps to a plain D flip-flop with a scan twin. A clock gate is held open while its domain is in reset, so registers behind it see the reset. The partitions get a registered copy of the synchronized core reset.
 
