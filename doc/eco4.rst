@@ -127,3 +127,5 @@ The bench patch (``eco/commit_decider_bench.patch``) adds the test ``commit_stat
 The bench runs at the cycle level, so it cannot show a partial commit. The commit check above covers the routed timing; no timed simulation of the routed top was run.
 
 ``make signoff`` rebuilds releases 1.1 to 1.4, applies ECO 4, and runs the sign-off command on ``deposit`` and then on ``greywacke-eco4``. In run 117 (``make signoff ECO_RECORD=--record`` on a fresh clone of b8ac253) ``greywacke-eco4`` gave SIGNOFF PASS with 30 checks passed (``frozen``, ``equiv``, ``rtl``, ``bench``, ``mutants``, ``electrical``, ``sdc``, ``levels`` and ``goals`` among them, and ``record`` not applicable, since that run wrote the figures that ``runs/signoff.csv`` holds): setup +10.1 ps at SS and +134.6 ps at FF, hold +25.7 ps at SS and +2.6 ps at FF (the crossing of ECO 2's budget), 4 cells added, none moved, resized or removed, 220 nets rerouted, IR drop 1.59% on VDD and 1.72% on VSS, and 155.5 mW. The own checks on ECO 4's top (``make eco4-own-checks``) passed: the four-state start of the patched RTL, the commit check, scan shift through all 20 chains, flat timing (setup +0.4 ps at SS, hold +5.8 ps at FF), clock layers, the SLVT share (10.3%) and utilization (65.5%), and the IR split.
+
+In run 118, release 1.5's run on a fresh clone of 6f799f2, ``greywacke-eco4`` gave SIGNOFF PASS with 31 checks passed, ``record`` among them (21 figures equal to run 117's), and every own check passed with the same figures. The stage there also found the reset bounds met with 278.8 ps (``rst_n``) and 658.9 ps (``axi_rst_n``) to spare at SS. ``make eco4-handoff`` writes the ECO's top views in ``build/eco4/handoff`` and reads them back.

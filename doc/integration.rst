@@ -3,9 +3,11 @@ Integration of greywacke-cae
 
 greywacke-cae is placed on the chip as a hard block, eight times. Each copy is the top level ``greywacke`` with its four partitions ``deposit`` and 40 register-file macros inside, fed from its own microbumps over M9, clocked by ``clk`` and by ``axi_clk`` divided from it, and built for the long-life grade of 1.05 GHz at SS, 0.63 V and 100 C. These notes give what the chip team needs to place and connect a copy. The ports and records are in *Interface of greywacke-cae*, and the budgets behind them in *greywacke-cae specification*.
 
-The latest release is 1.4 (commit f4c112d). A chip integrates the latest release. Earlier releases are kept so that make rebuilds them.
+The latest release is 1.5 (commit 6f799f2). A chip integrates the latest release. Earlier releases are kept so that make rebuilds them.
 
-Release 1.4 adds ECO 3 to release 1.3 (*ECO 3: no commit from a write whose response the AXI reset drops*): a write to ``CONTROL`` whose response ``axi_rst_n`` drops makes no commit (Resets). Its ports, outline, partitions, clock tree and constraints are those of release 1.3, with one gate added. It gave SIGNOFF PASS at both levels in its release run (run 116). Its top's views are in ``build/eco3/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's. Its top keeps release 1.3's figures.
+Release 1.5 adds ECO 4 to release 1.4 (*ECO 4: one register decides each commit*): a write to ``CONTROL`` commits whole or not at all whenever ``axi_rst_n`` falls, one ``axi_clk`` edge after the edge that raises its response (Resets). Its ports, outline, partitions and constraints are those of release 1.4, with one flop and three gates added, and the flop joins an ``axi_clk`` leaf. It gave SIGNOFF PASS at both levels in its release run (run 118). Its top's views are in ``build/eco4/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's. Its top keeps release 1.4's figures, except setup +10.1 ps at SS at sign-off and +0.4 ps in flat timing.
+
+Release 1.4 adds ECO 3 to release 1.3 (*ECO 3: no commit from a write whose response the AXI reset drops*): a write to ``CONTROL`` whose response ``axi_rst_n`` drops makes no commit, but a fall less than 531 ps before the response edge can leave the commit made in part. Its ports, outline, partitions, clock tree and constraints are those of release 1.3, with one gate added. It gave SIGNOFF PASS at both levels in its release run (run 116). Its top's views are in ``build/eco3/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's. Its top keeps release 1.3's figures.
 
 Release 1.3 (commit e4e6cce) adds ECO 2 to release 1.2 (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*): ``FRAME_DONE`` is kept through a core reset asserted in the cycle after a frame-end record's transfer, and the functional constraints carry the skew budget between the clock pins (Clocks). Its ports, outline, partitions and clock tree are those of release 1.2, with one buffer added. It gave SIGNOFF PASS at both levels in its release run (run 114). Its top's views are in ``build/eco2/handoff/`` after ``make handoff`` (with the budget in the functional SDC), and the partition's views are release 1.1's. Its top keeps release 1.2's figures except hold at FF at sign-off, +2.6 ps on a crossing under the budget.
 
@@ -52,7 +54,7 @@ The pin counts follow from the ports and do not change with the floorplan. Posit
 Clocks
 ------
 
-``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase: ``axi_clk`` must reach its pin within 20 ps of ``clk``, early or late, at every corner. The functional constraints carry that budget as uncertainty between the two clocks, in both directions, so sign-off times the crossings with it and the hand-off SDC holds it. The worst crossing then keeps 2.6 ps of hold at FF at sign-off and 9.0 ps in flat timing, so the budget cannot grow without hold delay on the crossings (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*, run 113). Releases 1.3 and 1.4 carry the budget. The constraints of releases 1.1 and 1.2 give the two pins no skew, and release 1.2's top meets the same budget in flat timing.
+``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase: ``axi_clk`` must reach its pin within 20 ps of ``clk``, early or late, at every corner. The functional constraints carry that budget as uncertainty between the two clocks, in both directions, so sign-off times the crossings with it and the hand-off SDC holds it. The worst crossing then keeps 2.6 ps of hold at FF at sign-off and 9.0 ps in flat timing, so the budget cannot grow without hold delay on the crossings (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*, run 113). Releases 1.3 to 1.5 carry the budget. The constraints of releases 1.1 and 1.2 give the two pins no skew, and release 1.2's top meets the same budget in flat timing.
 
 Inside the engine, ``axi_clk`` is delayed at its pin until it reaches the register block together with ``clk`` at the working configuration. Every port budget counts from the mean clock arrival at the engine's own registers. The chip's registers at the engine's ports must be clocked at that arrival, so the engine's clock pins are reached earlier than those registers by the engine's insertion delay. The ECO stage's summary of the top (``make greywacke-eco``) gives it. On run 107 the mean arrival at the top's flops is 388.4 ps at SS and 241.7 ps at FF, with a spread of 36.2 ps and 26.9 ps, in the layout tool's timing.
 
@@ -124,7 +126,7 @@ Each reset is asserted asynchronously and released inside the engine through a t
 
 After ``rst_n`` is released, the engine clears its banks within 160 cycles and holds ``in_ready`` low until it is done, and ``STATUS.READY`` tells software the same. Neither reset alone creates a commit or a frame event. The effects are listed in *Interface of greywacke-cae*, Resets.
 
-A write to ``CONTROL`` commits at the ``axi_clk`` edge that raises its response, and ``axi_rst_n`` asserted before that edge drops the commit. The reset reaches the committed configuration through its synchronizer's clear pin, 830.8 ps after the pin at SS, so a reset that falls at least 531 ps before the edge at the pin drops the commit whole (run 115). Nearer the edge the commit can be made in part, and the core can load it at its next frame boundary. The chip should therefore assert ``axi_rst_n`` alone from a register on a rising edge of ``clk`` or ``axi_clk``, so that it falls at least one ``clk`` period, less that register's delay, before the next ``axi_clk`` edge.
+A write to ``CONTROL`` commits whole or not at all, whenever ``axi_rst_n`` falls. One register decides the commit at the ``axi_clk`` edge that raises the write response, and the committed configuration and the commit toggle load from it together at the next edge. *Interface of greywacke-cae* (Registers) gives the rule, and the short window after the deciding edge in which the commit does not follow ``s_axi_bvalid``. ``axi_rst_n`` needs no timing against either clock.
 
 The mesh buffer
 ---------------

@@ -1207,3 +1207,23 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 31 checks
      - 8,456 (deposit), 60,204 (greywacke-eco3)
      - `ECO 3 signed off, and release 1.4 <19-eco3-and-release-1-4.rst>`_; the README's release 1.4
+   * - 117
+     - deposit, greywacke-eco4
+     - ECO 4 on release 1.4's top: ``make signoff ECO_RECORD=--record`` from a fresh clone of b8ac253, 7,107 s, exit 0; the commit check fails on release 1.4's top (528 commit registers reached) and passes on ECO 4's (the decider alone); ``commit_status`` fails without the STATUS term; 4 cells added, 220 nets rerouted; every own check passes
+     - +15.1 (deposit), +10.1 (greywacke-eco4)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +2.6 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 30 checks
+     - 8,456 (deposit), 60,205 (greywacke-eco4)
+     - `ECO 4 signed off, and release 1.5 <20-eco4-and-release-1-5.rst>`_
+   * - 118
+     - deposit, greywacke-eco4
+     - release 1.5's run: ``make signoff`` from a fresh clone of 6f799f2 beside the lock with an empty build, 147 minutes, exit 0; ``make handoff`` 423 s; all layouts byte for byte as run 117; every own check passes
+     - +15.1 (deposit), +10.1 (greywacke-eco4)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +25.7 (SS), +2.6 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 31 checks
+     - 8,456 (deposit), 60,205 (greywacke-eco4)
+     - `ECO 4 signed off, and release 1.5 <20-eco4-and-release-1-5.rst>`_; the README's release 1.5
