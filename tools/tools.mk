@@ -8,6 +8,10 @@ PNR_RUN = LAYOUT_TOOL_SETTINGS=tools/layout_tool.tcl $(PNR) -exit
 # Warnings that the hand-off read-back expects at the top: axi_clk has no path from clk
 # inside the engine, and the chain heads' drain inputs are tied.
 PNR_EXPECTED_WARNINGS := STA-1062 STA-3793
+# The layout tool's own options for the hold repair of ECO 5's stage: no cell moves, since
+# the stage routes again only the nets of new and changed cells, and no padding of ends that
+# already meet the hold margin.
+PNR_ECO_HOLD_OPTIONS := -skip_cell_moves -hold_missed_only
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD renders the placed DEF.
