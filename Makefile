@@ -238,7 +238,7 @@ HANDOFF_SCRIPTS := flow/handoff.tcl scripts/check_views.tcl scripts/check_gds.py
 
 .PHONY: handoff
 handoff: $(HANDOFF_LOGS)/deposit_checks.txt $(HANDOFF_LOGS)/greywacke_checks.txt eco-handoff eco2-handoff eco3-handoff \
-		eco4-handoff
+		eco4-handoff eco5-handoff
 	@grep -h "PASS\|FAIL" $(filter %.txt,$^)
 
 # A level's routed results come from build/LEVEL unless FINAL_DIR_LEVEL names another folder,
@@ -333,6 +333,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco4.mk
+include eco/eco5.mk
 
 FORCE:
 
@@ -380,6 +381,7 @@ ci-function: eco-sources eco2-sources eco3-sources eco4-sources
 	wait $$eco4 || status=1; \
 	cat $(CI)/deposit-function.log $(CI)/greywacke-function.log $(CI)/greywacke-eco1-function.log \
 		$(CI)/greywacke-eco2-function.log $(CI)/greywacke-eco3-function.log $(CI)/greywacke-eco4-function.log; \
+	$(SIGNOFF) validate signoff/greywacke-eco5.toml || status=1; \
 	exit $$status
 
 ci-flow: deposit-place deposit-check deposit-equivalence deposit-abstract greywacke-synth
@@ -636,9 +638,9 @@ layout-figures: $(BUILD)/deposit/final.odb $(BUILD)/greywacke/final.odb
 	python3 scripts/layout_figures.py $(BUILD)/greywacke/final.def --lef $(BUILD)/deposit/deposit.lef
 
 # SIGN-OFF
-# Every level from its sources to GDS, ECOs 1 to 4 on the top, the sign-off command on the
-# partition while the top is built, then on ECO 4's top, whose levels check reads the
-# partition's run, and the project's own checks on release 1.1's top and on ECO 4's. The IR
+# Every level from its sources to GDS, ECOs 1 to 5 on the top, the sign-off command on the
+# partition while the top is built, then on ECO 5's top, whose levels check reads the
+# partition's run, and the project's own checks on release 1.1's top and on ECO 5's. The IR
 # split reads the sign-off reports.
 SIGNOFF_DIR := $(BUILD)/signoff
 # ECO_RECORD=--record renews the ECO's figures in runs/signoff.csv, which its record check
@@ -649,19 +651,19 @@ ECO_RECORD :=
 signoff: deposit-gds deposit-abstract-routed
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	$(SIGNOFF) run signoff/deposit.toml -j 4 --out $(SIGNOFF_DIR)/deposit > $(SIGNOFF_DIR)/deposit.log 2>&1 & deposit=$$!; \
-	$(MAKE) eco4-sources eco4-synth eco4-gds || status=1; \
+	$(MAKE) eco4-sources eco4-synth eco5-gds || status=1; \
 	wait $$deposit || status=1; cat $(SIGNOFF_DIR)/deposit.log; \
 	[ $$status -eq 0 ] || exit 1; \
-	$(SIGNOFF) run signoff/greywacke-eco4.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco4 || status=1; \
-	$(MAKE) -k release-checks eco4-own-checks || status=1; \
+	$(SIGNOFF) run signoff/greywacke-eco5.toml -j 4 $(ECO_RECORD) --out $(SIGNOFF_DIR)/greywacke-eco5 || status=1; \
+	$(MAKE) -k release-checks eco5-own-checks || status=1; \
 	exit $$status
 
 # The tops of releases 1.1 and 1.2 side by side (run 111 peaked at 43.6 GB of 47), then those
-# of releases 1.3 and 1.4, after the partition's run in build/signoff/deposit, which their
+# of releases 1.3, 1.4 and 1.5, after the partition's run in build/signoff/deposit, which their
 # levels checks read.
 .PHONY: signoff-releases
 signoff-releases: deposit-gds deposit-abstract-routed greywacke-gds eco-sources eco-synth eco-gds \
-		eco2-sources eco2-synth eco2-gds eco3-sources eco3-synth eco3-gds
+		eco2-sources eco2-synth eco2-gds eco3-sources eco3-synth eco3-gds eco4-sources eco4-synth eco4-gds
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	$(SIGNOFF) run signoff/greywacke.toml -j 4 --out $(SIGNOFF_DIR)/greywacke > $(SIGNOFF_DIR)/greywacke.log 2>&1 & top=$$!; \
 	$(SIGNOFF) run signoff/greywacke-eco1.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco1 > $(SIGNOFF_DIR)/greywacke-eco1.log 2>&1 & eco=$$!; \
@@ -669,7 +671,8 @@ signoff-releases: deposit-gds deposit-abstract-routed greywacke-gds eco-sources 
 	wait $$eco || status=1; cat $(SIGNOFF_DIR)/greywacke-eco1.log; \
 	$(SIGNOFF) run signoff/greywacke-eco2.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco2 || status=1; \
 	$(SIGNOFF) run signoff/greywacke-eco3.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco3 || status=1; \
-	$(MAKE) -k own-checks eco-own-checks eco2-own-checks eco3-own-checks || status=1; \
+	$(SIGNOFF) run signoff/greywacke-eco4.toml -j 4 --out $(SIGNOFF_DIR)/greywacke-eco4 || status=1; \
+	$(MAKE) -k own-checks eco-own-checks eco2-own-checks eco3-own-checks eco4-own-checks || status=1; \
 	exit $$status
 
 # The IR split of release 1.1's top reads that top's sign-off report, which only make
