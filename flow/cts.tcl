@@ -142,7 +142,9 @@ check_placement
 
 # CLOCK TRUNKS
 # Every clock net that drives no register or macro is a trunk net, kept on the clock layers
-# at double width and spacing.
+# and given a rule of double width and spacing. The clock layers' tables of widths have no
+# double width, so the router keeps these wires at the layer's least width, without the
+# rule's spacing.
 create_ndr -name clock_trunk \
     -width [list M1:M4 *1 [string map {- :} $clock_layers] *$clock_trunk_width] \
     -spacing [list M1:M4 *1 [string map {- :} $clock_layers] *$clock_trunk_width]
