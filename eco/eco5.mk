@@ -90,3 +90,12 @@ eco5-clock-slew-check: eco5-layout
 	status=$$?; \
 	grep -h "^CLOCK SLEW\|^  " $(CLOCK_SLEW_DIR)/check.log | head -30 || { tail -20 $(CLOCK_SLEW_DIR)/check.log; echo "CLOCK SLEW FAIL: no verdict"; }; \
 	[ $$status -eq 0 ] && grep -q "^CLOCK SLEW PASS" $(CLOCK_SLEW_DIR)/check.log
+
+# PICTURE OF THE EDIT
+# The north landing's gated tree (_11548_) on release 1.5's top and on ECO 5's, as flight lines
+# from each driver to its loads, in runs/.
+.PHONY: eco5-picture
+eco5-picture: eco4-layout eco5-layout
+	python3 scripts/clock_tree_picture.py _11548_ --def $(ECO4_TOP)/final.def $(ECO5_TOP)/final.def \
+		--title "release 1.5 (ECO 4's top)" "release 1.6 (ECO 5's top)" --svg $(ECO5)/tree_11548.svg
+	convert $(ECO5)/tree_11548.svg runs/eco5_tree_11548.png
