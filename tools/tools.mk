@@ -12,6 +12,9 @@ PNR_EXPECTED_WARNINGS := STA-1062 STA-3793
 # the stage routes again only the nets of new and changed cells, and no padding of ends that
 # already meet the hold margin.
 PNR_ECO_HOLD_OPTIONS := -skip_cell_moves -hold_missed_only
+# The script that gives ECO 5's stage keep_on_layers, the layout tool's way to hold new
+# trunk nets to the clock layers.
+PNR_NET_ROUTING := tools/net_routing.tcl
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD renders the placed DEF.
