@@ -1,16 +1,18 @@
 # ECO 5: CLOCK TRANSITIONS WITHIN THE CLOCK-PATH LIMIT
-# The RTL, bench and netlist function are release 1.5's: ECO 5 only sizes and clones clock
-# cells on release 1.5's routed top (ECO 4's), under ECO 2's functional constraints, which
-# hold the skew budget. Equivalence takes ECO 4's synthesized netlist as the reference.
+# The RTL, bench and netlist function are release 1.5's: ECO 5 swaps and sizes clock cells, adds
+# a level of buffers under some roots and repairs hold, on release 1.5's routed top (ECO 4's),
+# under ECO 2's functional constraints, which hold the skew budget. Equivalence takes ECO 4's
+# synthesized netlist as the reference.
 ECO5 := $(BUILD)/eco5
 ECO5_TOP := $(ECO5)/greywacke
 ECO5_SDC := $(ECO2_SDC)
 
 # LAYOUT
 # CLOCK_SLEW_TARGET is the transition, in ps at SS and FF on the layout tool's extraction with
-# fill in place, that every clock-path pin is brought within, below the constraints' limit of
-# 50 ps since the sign-off's extraction reads clock transitions a little higher.
-# CLOCK_SPLIT_LOADS is the most loads that one clone of a buffer takes.
+# fill in place, that every clock-path pin is brought within: 4 ps under the constraints' limit
+# of 50 ps, since the sign-off command's extraction reads clock pins up to 3.0 ps higher on
+# release 1.5's top (run 119). CLOCK_SPLIT_LOADS is the most loads under one buffer of a new
+# level.
 CLOCK_SLEW_TARGET := 46
 CLOCK_SPLIT_LOADS := 4
 
@@ -20,14 +22,14 @@ eco5-gds: $(ECO5_TOP)/final.gds
 
 $(ECO5_TOP)/eco.hash: $(ECO4_TOP)/final.odb $(greywacke_LAYOUT_LIBS) $(subst _ss.lib,_ff.lib,$(greywacke_LAYOUT_LIBS)) FORCE
 	$(call stamp,$@,$(ECO4_TOP)/final.odb $(ECO4_TOP)/eco_scan.log $(ECO2_CONSTRAINTS) $(CORNERS_COMMON) \
-		flow/settings/greywacke.tcl flow/eco_clock_slew.tcl flow/timing_report.tcl flow/commit_decider.tcl \
+		flow/settings/greywacke.tcl flow/eco_clock_slew.tcl flow/timing_report.tcl flow/commit_decider.tcl $(PNR_NET_ROUTING) \
 		$(REGFILE_LIB) $(greywacke_LAYOUT_LIBS) $(subst _ss.lib,_ff.lib,$(greywacke_LAYOUT_LIBS)),$(PNR_VERSION) \
 		$(CLOCK_SLEW_TARGET) $(CLOCK_SPLIT_LOADS) $(COMMIT_WINDOW) $(PNR_ECO_HOLD_OPTIONS))
 
 $(ECO5_TOP)/final.odb: $(ECO5_TOP)/eco.hash
 	LEVEL=greywacke RESULTS=$(ECO5_TOP) START=$(ECO4_TOP)/final.odb SDC=$(ECO5_SDC) \
 	CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) CLOCK_SPLIT_LOADS=$(CLOCK_SPLIT_LOADS) COMMIT_WINDOW="$(COMMIT_WINDOW)" \
-	HOLD_REPAIR_OPTIONS="$(PNR_ECO_HOLD_OPTIONS)" \
+	HOLD_REPAIR_OPTIONS="$(PNR_ECO_HOLD_OPTIONS)" NET_ROUTING_SCRIPT=$(PNR_NET_ROUTING) \
 	BLOCK_LIBS="$(greywacke_LAYOUT_LIBS)" BLOCK_LEFS="$(greywacke_LAYOUT_LEFS)" \
 	$(PNR_RUN) flow/eco_clock_slew.tcl > $(ECO5_TOP)/eco.log 2>&1 || { tail -20 $(ECO5_TOP)/eco.log; exit 1; }
 	@cp $(ECO4_TOP)/eco_scan.log $(ECO5_TOP)/eco_scan.log

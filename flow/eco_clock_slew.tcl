@@ -38,6 +38,10 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set target $::env(CLOCK_SLEW_TARGET)
 set split_loads $::env(CLOCK_SPLIT_LOADS)
+# keep_on_layers holds a new trunk net to the clock layers, as the clock tree stage holds the
+# others; the layout tool's script gives it.
+source $::env(NET_ROUTING_SCRIPT)
+if {![llength [info procs keep_on_layers]]} { error "eco: $::env(NET_ROUTING_SCRIPT) gives no keep_on_layers" }
 
 # LIMITS IN FORCE
 set text [constraints_in_force $results/eco5_constraints.sdc]
@@ -317,6 +321,7 @@ while 1 {
             set level_net [odb::dbNet_create $block "eco5_[$net getName]_$index"]
             $level_net setSigType CLOCK
             if {[$net getNonDefaultRule] ne "NULL"} { $level_net setNonDefaultRule [$net getNonDefaultRule] }
+            keep_on_layers $clock_layers [$level_net getName]
             [$level findITerm A] connect $net
             [$level findITerm Y] connect $level_net
             foreach load $group {

@@ -111,12 +111,13 @@ start = "build/eco4/greywacke/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
 reason = "the clock tree, netlist and placement change by design: the ECO swaps clock cells to the lowest threshold voltage and larger sizes, moves the clock gates that grew where no free sites were beside them, adds a level of buffers under five roots and hold cells; base_layers changes where the new and larger cells take the place of fill"
 
-# The stage's cells in run 119: 15 level buffers under five roots and 39 hold cells added;
-# 80 clock cells to the lowest threshold voltage or a larger size and 6 hold-path cells
-# resized; the 2 clock gates that grew where no free sites were beside them moved.
+# The stage's cells in run 121: 15 level buffers under five roots and 37 hold cells added; 80
+# clock cells to the lowest threshold voltage or a larger size and 5 hold-path cells resized;
+# two of the clock gates that grew moved (one to free sites nearby, one a site to the left),
+# and one more cell.
 [[goal]]
 figure = "cells_added"
-max = 54
+max = 52
 
 [[goal]]
 figure = "cells_removed"
@@ -124,14 +125,14 @@ max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 2
+max = 3
 
 [[goal]]
 figure = "cells_resized"
-max = 86
+max = 85
 
 # The nets of the new and changed cells, and the neighbours whose wires the router moved to
-# clear its markers: 1,288 nets in run 119.
+# clear its markers: 1,265 nets in run 121.
 [[goal]]
 figure = "nets_rerouted"
-max = 1350
+max = 1300
