@@ -3,7 +3,9 @@ Integration of greywacke-cae
 
 greywacke-cae is placed on the chip as a hard block, eight times. Each copy is the top level ``greywacke`` with its four partitions ``deposit`` and 40 register-file macros inside, fed from its own microbumps over M9, clocked by ``clk`` and by ``axi_clk`` divided from it, and built for the long-life grade of 1.05 GHz at SS, 0.63 V and 100 C. These notes give what the chip team needs to place and connect a copy. The ports and records are in *Interface of greywacke-cae*, and the budgets behind them in *greywacke-cae specification*.
 
-The latest release is 1.5 (commit 6f799f2). A chip integrates the latest release. Earlier releases are kept so that make rebuilds them.
+The latest release is 1.6 (commit cbcf754). A chip integrates the latest release. Earlier releases are kept so that make rebuilds them.
+
+Release 1.6 adds ECO 5 to release 1.5 (*ECO 5: clock transitions within the clock-path limit*): every clock-path pin of the top is within the constraints' 50 ps limit on clock paths, which the tops of releases 1.1 to 1.5 break at SS and TT at the ends of the roots behind the top's clock gates. Its ports, outline, partitions, constraints, RTL and function are those of release 1.5; clock cells are swapped to SLVT or a larger size, five roots get a level of buffers under them, and hold cells are added on paths from the partitions' drain ports. It gave SIGNOFF PASS at both levels in its release run (run 121). Its top keeps release 1.5's figures, except setup +12.3 ps at SS and hold +1.4 ps at FF at sign-off, +1.6 ps of setup at SS and +5.5 ps of hold at FF in flat timing, and 10.5% SLVT. Its top's views are in ``build/eco5/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's.
 
 Release 1.5 adds ECO 4 to release 1.4 (*ECO 4: one register decides each commit*): a write to ``CONTROL`` commits whole or not at all whenever ``axi_rst_n`` falls, one ``axi_clk`` edge after the edge that raises its response (Resets). Its ports, outline, partitions and constraints are those of release 1.4, with one flop and three gates added, and the flop joins an ``axi_clk`` leaf. It gave SIGNOFF PASS at both levels in its release run (run 118). Its top's views are in ``build/eco4/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's. Its top keeps release 1.4's figures, except setup +10.1 ps at SS at sign-off and +0.4 ps in flat timing.
 
@@ -286,7 +288,7 @@ Timing at end of life
 
 The top's miss alone is at ``scan_out[7]``, which sign-off passes at +55.4 ps and flat timing passes too. The hand-off SDC names a register of the ghost unit as the budget's reference, but the reference is not the cause: with sign-off's reference and parasitics the layout tool's timer still gives -2.7 ps. That timer captures an output budget at the reference register's early clock arrival (351.8 ps at SS, with 17.2 ps of pessimism removed), and sign-off's timer at its late arrival (427.0 ps). The budget counts from the register's mean arrival, midway between the two (389.4 ps), where the path has +17.7 ps by hand calculation. A chip team's timer may take either side, so every output budget of the top is read with that spread in mind.
 
-``make clock-report`` lists every clock net of each level upstream of the leaf buffers by layer, against M5 and M6 in the partition and M6 and M7 at the top, and the largest transitions at SS, TT and FF on the hand-off views. On run 97's partition every trunk stays on its layers, and the largest transitions at SS are 48.0 ps on a clock pin and 88.1 ps on data, none over its limit. On run 107's top every trunk stays on its layers too. Its largest data transition at SS is 89.8 ps, and on clock pins it reads 57.9 ps at SS (62 pins over 50 ps, at leaf buffers behind clock gates), 50.7 ps at TT (one pin) and 49.0 ps at FF. Sign-off judges clock transitions at TT, where its worst clock pin is at 32.0 ps.
+``make clock-report`` lists every clock net of each level upstream of the leaf buffers by layer, against M5 and M6 in the partition and M6 and M7 at the top, and the largest transitions at SS, TT and FF on the hand-off views. On run 97's partition every trunk stays on its layers, and the largest transitions at SS are 48.0 ps on a clock pin and 88.1 ps on data, none over its limit. On run 107's top every trunk stays on its layers too. Its largest data transition at SS is 89.8 ps, and on clock pins it reads 57.9 ps at SS (62 pins over 50 ps, at leaf buffers behind clock gates), 50.7 ps at TT (one pin) and 49.0 ps at FF. These break the constraints' 50 ps limit on clock paths, which the sign-off command's electrical check does not judge; its clocks check judges the registers' clock pins at TT, where the worst is at 32.0 ps. The tops of releases 1.1 to 1.5 keep these misses. Release 1.6's top (ECO 5) has every clock-path pin within 46 ps at SS and FF on its own extraction (``make eco5-clock-slew-check``, *ECO 5: clock transitions within the clock-path limit*); ``make clock-report`` has not been run on its views.
 
 Estimates
 ---------

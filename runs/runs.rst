@@ -1227,3 +1227,33 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 31 checks
      - 8,456 (deposit), 60,205 (greywacke-eco4)
      - `ECO 4 signed off, and release 1.5 <20-eco4-and-release-1-5.rst>`_; the README's release 1.5
+   * - 119
+     - greywacke-eco4, greywacke-eco5
+     - ECO 5's development on a local build from 0464e4d: release 1.5's top has 67 clock-path pins over 50 ps at SS on the sign-off command's parasitics (worst 58.7 ps); seven trials of the stage; its layout (242c3975) meets the 46 ps target on the layout tool's extraction, and the sign-off command's slack, electrical, clocks, sdc and frozen checks pass on it
+     - +12.0 (greywacke-eco5)
+     - 0.00
+     - +27.2 (SS), +1.4 (FF)
+     - 
+     - no router marker, short or open
+     - 
+     - `ECO 5 signed off, and release 1.6 <21-eco5-and-release-1-6.rst>`_
+   * - 120
+     - deposit, greywacke-eco5
+     - ``make signoff ECO_RECORD=--record`` from a fresh clone of 9198191, 6,635 s, exit 2: SIGNOFF PASS at both levels, every earlier layout byte for byte, but the own clock-layers check fails on 14 trunk nets that the stage made
+     - +15.1 (deposit), +12.0 (greywacke-eco5)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +27.2 (SS), +1.4 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 30 checks
+     - 
+     - `ECO 5 signed off, and release 1.6 <21-eco5-and-release-1-6.rst>`_
+   * - 121
+     - deposit, greywacke-eco5
+     - ``make signoff ECO_RECORD=--record`` in run 120's clone, pulled to cbcf754, with run 120's build, 5,589 s, exit 0: only ECO 5's stage (on its own, before) and GDS were rebuilt; SIGNOFF PASS deposit (29 checks) and greywacke-eco5 (30, ``record`` not applicable); every own check passes, the clock layers and the clock-transition check (worst 45.9 ps) among them; 52 cells added, 1,265 nets rerouted
+     - +15.1 (deposit), +12.3 (greywacke-eco5)
+     - 0.00
+     - +24.1 (SS), +8.1 (FF); +26.3 (SS), +1.4 (FF)
+     - 
+     - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 30 checks
+     - 8,456 (deposit), 60,215 (greywacke-eco5)
+     - `ECO 5 signed off, and release 1.6 <21-eco5-and-release-1-6.rst>`_; the README's release 1.6

@@ -110,3 +110,22 @@ greywacke-eco4,synth_cells,30226
 greywacke-eco4,throughput_ratio,0.9965
 greywacke-eco4,timed_endpoints,43982
 greywacke-eco4,wire_length_um,1.0904e+06
+greywacke-eco5,bench_cycles,46697
+greywacke-eco5,bench_particles_per_cycle,0.9965
+greywacke-eco5,bench_rated_particles_per_cycle,1
+greywacke-eco5,bench_sparse_particles_per_cycle,0.962
+greywacke-eco5,cell_area_um2,9485.97
+greywacke-eco5,core_area_um2,91550.4
+greywacke-eco5,die_area_um2,92889.5
+greywacke-eco5,die_aspect,1.49892
+greywacke-eco5,excepted_endpoints,3907
+greywacke-eco5,exceptions,7
+greywacke-eco5,hold_slack_ns,0.001361
+greywacke-eco5,max_delays_ns,36.166
+greywacke-eco5,period_ns,0.952
+greywacke-eco5,power_mw,155.537
+greywacke-eco5,setup_slack_ns,0.012251
+greywacke-eco5,synth_cells,30226
+greywacke-eco5,throughput_ratio,0.9965
+greywacke-eco5,timed_endpoints,43982
+greywacke-eco5,wire_length_um,1.09078e+06
