@@ -5,7 +5,7 @@ greywacke-cae is placed on the chip as a hard block, eight times. Each copy is t
 
 The latest release is 1.6 (commit cbcf754). A chip integrates the latest release. Earlier releases are kept so that make rebuilds them.
 
-Release 1.6 adds ECO 5 to release 1.5 (*ECO 5: clock transitions within the clock-path limit*): every clock-path pin of the top is within the constraints' 50 ps limit on clock paths, which the tops of releases 1.1 to 1.5 break at SS and TT at the ends of the roots behind the top's clock gates. Its ports, outline, partitions, constraints, RTL and function are those of release 1.5; clock cells are swapped to SLVT or a larger size, five roots get a level of buffers under them, and hold cells are added on paths from the partitions' drain ports. It gave SIGNOFF PASS at both levels in its release run (run 121). Its top keeps release 1.5's figures, except setup +12.3 ps at SS and hold +1.4 ps at FF at sign-off, +1.6 ps of setup at SS and +5.5 ps of hold at FF in flat timing, and 10.5% SLVT. Its top's views are in ``build/eco5/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's.
+Release 1.6 adds ECO 5 to release 1.5 (*ECO 5: clock transitions within the clock-path limit*): every clock-path pin of the top is within the constraints' 50 ps limit on clock paths, which the tops of releases 1.1 to 1.5 break at SS and TT at the ends of the roots behind the top's clock gates. Its ports, outline, partitions, constraints, RTL and function are those of release 1.5; clock cells are swapped to SLVT or a larger size, five roots get a level of buffers under them, and hold cells are added on paths from the partitions' drain ports. It gave SIGNOFF PASS at both levels in its release run (run 121). Its top keeps release 1.5's figures, except setup +12.3 ps at SS and hold +1.4 ps at FF at sign-off, +1.6 ps of setup at SS and +5.5 ps of hold at FF in flat timing, 10.5% SLVT, and the clock arrival at its flops (Clocks). Its top's views are in ``build/eco5/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's.
 
 Release 1.5 adds ECO 4 to release 1.4 (*ECO 4: one register decides each commit*): a write to ``CONTROL`` commits whole or not at all whenever ``axi_rst_n`` falls, one ``axi_clk`` edge after the edge that raises its response (Resets). Its ports, outline, partitions and constraints are those of release 1.4, with one flop and three gates added, and the flop joins an ``axi_clk`` leaf. It gave SIGNOFF PASS at both levels in its release run (run 118). Its top's views are in ``build/eco4/handoff/`` after ``make handoff`` (with the skew budget in the functional SDC), and the partition's views are release 1.1's. Its top keeps release 1.4's figures, except setup +10.1 ps at SS at sign-off and +0.4 ps in flat timing.
 
@@ -56,9 +56,9 @@ The pin counts follow from the ports and do not change with the floorplan. Posit
 Clocks
 ------
 
-``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase: ``axi_clk`` must reach its pin within 20 ps of ``clk``, early or late, at every corner. The functional constraints carry that budget as uncertainty between the two clocks, in both directions, so sign-off times the crossings with it and the hand-off SDC holds it. The worst crossing then keeps 2.6 ps of hold at FF at sign-off and 9.0 ps in flat timing, so the budget cannot grow without hold delay on the crossings (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*, run 113). Releases 1.3 to 1.5 carry the budget. The constraints of releases 1.1 and 1.2 give the two pins no skew, and release 1.2's top meets the same budget in flat timing.
+``clk`` is the core clock, 952 ps. ``axi_clk`` is made from ``clk`` by the chip's clock generator, divided by two, and rises with every other rising edge of ``clk``. Only the AXI4-Lite register block runs on it. The constraints declare ``axi_clk`` as a clock generated from the ``clk`` pin, so the two domains are timed together and the crossings between them have no synchronizer. The chip must therefore deliver both clocks to the engine's pins in phase: ``axi_clk`` must reach its pin within 20 ps of ``clk``, early or late, at every corner. The functional constraints carry that budget as uncertainty between the two clocks, in both directions, so sign-off times the crossings with it and the hand-off SDC holds it. In release 1.6 the worst crossing keeps 1.4 ps of hold at FF at sign-off (run 121) and 8.5 ps in flat timing (run 122), so the budget cannot grow without hold delay on the crossings (*ECO 2: FRAME_DONE through a core reset, and the clock pin skew budget*). Releases 1.3 to 1.6 carry the budget. The constraints of releases 1.1 and 1.2 give the two pins no skew, and release 1.2's top meets the same budget in flat timing.
 
-Inside the engine, ``axi_clk`` is delayed at its pin until it reaches the register block together with ``clk`` at the working configuration. Every port budget counts from the mean clock arrival at the engine's own registers. The chip's registers at the engine's ports must be clocked at that arrival, so the engine's clock pins are reached earlier than those registers by the engine's insertion delay. The ECO stage's summary of the top (``make greywacke-eco``) gives it. On run 107 the mean arrival at the top's flops is 388.4 ps at SS and 241.7 ps at FF, with a spread of 36.2 ps and 26.9 ps, in the layout tool's timing.
+Inside the engine, ``axi_clk`` is delayed at its pin until it reaches the register block together with ``clk`` at the working configuration. Every port budget counts from the mean clock arrival at the engine's own registers. The chip's registers at the engine's ports must be clocked at that arrival, so the engine's clock pins are reached earlier than those registers by the engine's insertion delay. The summary of ECO 5's stage (``make eco5-layout``, ``eco_summary.txt``) gives it. On release 1.6's top (run 121) the mean arrival at the top's flops is 385.8 ps at SS and 241.6 ps at FF, with a spread of 43.5 ps and 36.2 ps, in the layout tool's timing.
 
 Port budgets
 ------------
@@ -207,7 +207,7 @@ The engine has 20 chains, kept inside each level and stitched by placement, so t
    * - 19
      - the top's register block
      - ``axi_clk``
-     - 1,135 (run 107); 1,136 in release 1.2, with ECO 1's response flop (run 111)
+     - 1,137 from release 1.5, with ECO 4's decider (run 117)
 
 Hand-off views
 --------------

@@ -205,7 +205,7 @@ Inside a partition the data flows west to east along a corridor of rows that cro
 Clock and power
 ---------------
 
-At the top, ``clk`` enters on the south edge at the foot of the vertical channel. Its trunk runs up the vertical channel on M7 to its crossing with the horizontal channel and along the horizontal channel on M6 to the four partition clock pins and the two bands. Inside a partition the trunk runs on M5 and M6. Every clock net upstream of the leaf buffers stays on those layers, apart from pin access. The clock tree gives those nets a rule of double width and spacing, but the layers' tables of widths have no double width (M5 allows 24 nm and then 120 nm and up, M6 and M7 32 nm and then 160 nm and up), so the router keeps every clock wire at its layer's least width. ``axi_clk`` enters on the north edge beside the AXI pins, and its insertion delay is matched to that of ``clk`` at the AXI block: buffers are added at its port until the mean arrival at the register block is within one buffer (about 20 ps at SS) of ``clk``'s at the working configuration, which takes the committed set across. The top's clock gates are the kit's ``ICGx4``, so that each drives the root of its gated tree within the clock slew limit. At the least width, the roots behind the gates left leaf buffers at the far ends of their columns, and a few trunk nets, over the 50 ps limit on clock paths at SS and TT; from release 1.6, ECO 5 brings every clock-path pin within it with lower threshold voltages, larger gates and a level of buffers under five roots (*ECO 5: clock transitions within the clock-path limit*). The partitions' clock pins are reached about their own insertion delay (200 to 300 ps at SS) before the top's flops, so that the registers on both sides of a partition port are clocked together.
+At the top, ``clk`` enters on the south edge at the foot of the vertical channel. Its trunk runs up the vertical channel on M7 to its crossing with the horizontal channel and along the horizontal channel on M6 to the four partition clock pins and the two bands. Inside a partition the trunk runs on M5 and M6. Every clock net upstream of the leaf buffers stays on those layers, apart from pin access. The clock tree gives those nets a rule of double width and spacing, but the layers' tables of widths have no double width (M5 allows 24 nm and then 120 nm and up, M6 and M7 32 nm and then 160 nm and up), so the router keeps every clock wire at its layer's least width. ``axi_clk`` enters on the north edge beside the AXI pins, and its insertion delay is matched to that of ``clk`` at the AXI block: buffers are added at its port until the mean arrival at the register block is within one buffer (about 20 ps at SS) of ``clk``'s at the working configuration, which takes the committed set across. The top's clock gates are the kit's ``ICGx4``; in release 1.6 the ghost slots' gates are at SLVT, five of them ``ICGx5`` (ECO 5). At the least width, the roots behind the gates left leaf buffers at the far ends of their columns, and a few trunk nets, over the 50 ps limit on clock paths at SS and TT; from release 1.6, ECO 5 brings every clock-path pin within it with lower threshold voltages, larger gates and a level of buffers under five roots (*ECO 5: clock transitions within the clock-path limit*). The partitions' clock pins are reached about their own insertion delay (200 to 300 ps at SS) before the top's flops, so that the registers on both sides of a partition port are clocked together.
 
 M8 and M9 carry the top's power mesh and no signals. M7 straps bridge it to the partitions' M6 supply pins and to the bands. Each partition has M1 and M2 rails with M5 and M6 straps, and M5 straps cross its banks' M4 supply rails at 4.32 um. A row that ends at a bank's halo is fed only from the nearest M5 strap, up to a strap pitch away, so an M5 strap pair stands 0.3 um outside every bank edge that faces rows: a clock buffer at the end of such a row dropped 0.92% of VDD without them (run 62) and 0.25% with them (run 76). The top's own M5 and M6 straps are half as dense as the partition's, since its cells stand only in the bands and channels. The engine is fed from microbumps over M9, a bump every 40 um in both directions for each rail, the VSS array offset by half a pitch, so that bumps of opposite rails stand 20 to 28 um apart, each a 15 um pad. Sign-off names source points spread across each pad on the M9 straps under it, 162 for each rail over the 373 x 249 um die; ``make greywacke-sources`` writes them from the routed DEF, and the own checks fail where the committed list differs (the first list, written for an earlier outline, left the north-east corner without bumps).
 

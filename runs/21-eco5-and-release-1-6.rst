@@ -153,3 +153,35 @@ Excerpt of run 121's log::
     IR SPLIT PASS
 
 ``make eco5-handoff`` in the same clone after the run wrote ECO 5's top's views and read them back in 40 s (VIEWS PASS and GDS PASS); the whole ``make handoff`` was not run. What stays open is in the README (Open items, release 1.6).
+
+Run 122: the crossings in flat timing
+-------------------------------------
+
+``flow/axi_timing.tcl``, as ``make eco2-crossings`` runs it (``func``, ECO 2's functional constraints with the skew budget, the partitions' netlists and parasitics, 4 threads), on the routed tops of release 1.5 and release 1.6 from run 121's build. It changes no layout. Worst slack in ps, setup / hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - top
+     - corner
+     - ``clk`` to ``axi_clk``
+     - ``axi_clk`` to ``clk``
+   * - release 1.5
+     - SS
+     - 55.9 / 31.4
+     - 327.1 / 73.6
+   * - release 1.5
+     - FF
+     - 434.9 / 8.9
+     - 604.7 / 9.8
+   * - release 1.6
+     - SS
+     - 50.8 / 37.3
+     - 333.0 / 68.5
+   * - release 1.6
+     - FF
+     - 433.7 / 10.6
+     - 606.3 / 8.5
+
+Release 1.6's worst crossing in flat timing keeps 8.5 ps of hold at FF, ``axi_clk`` to ``clk``; sign-off's worst, release 1.3's crossing, is +1.4 ps (run 121). The script reports the worst path of each group only, so the table does not name the flat timing's worst pair.

@@ -1257,3 +1257,13 @@ One row for each run that reached a stage. Timing is at the slow corner (SS, 0.6
      - no router marker, short or open; deck passes; SIGNOFF PASS, 29 and 30 checks
      - 8,456 (deposit), 60,215 (greywacke-eco5)
      - `ECO 5 signed off, and release 1.6 <21-eco5-and-release-1-6.rst>`_; the README's release 1.6
+   * - 122
+     - greywacke-eco4, greywacke-eco5
+     - the crossings between the clocks, flat, with ECO 2's skew budget, on release 1.5's and release 1.6's routed tops from run 121's build (no layout run): worst hold at FF 8.9 and 8.5 ps
+     - +50.8 (``clk`` to ``axi_clk``, release 1.6, flat)
+     - 
+     - +37.3 (SS), +8.5 (FF), flat
+     - 
+     - 
+     - 
+     - `ECO 5 signed off, and release 1.6 <21-eco5-and-release-1-6.rst>`_
